@@ -1,0 +1,556 @@
+Elgafar-CRE interface
+=====================
+
+Elgafar-CRE sits between the sensor front-end and the processing accelerator.
+It stores the accelerator's state as a checkpoint, logs every front-end sample
+delivered since that checkpoint, and after an upset streams the committed state
+back to the accelerator and replays the logged samples. This document gives
+what you see at the ports and in the ring registers, fully enough to verify the
+block from. The numbers here are the ones the testbench checks.
+
+Cycles count rising edges of ``clk``. "Edge N" is the rising edge at which a
+port is sampled, by the engine for inputs and by the receiver for outputs.
+Every output is driven from a register, so an output loaded at edge N is
+sampled by its receiver at edge N+1.
+
+Ports
+-----
+
+.. list-table::
+   :header-rows: 1
+
+   * - port
+     - dir
+     - width
+     - clock
+     - function
+   * - ``clk``
+     - in
+     - 1
+     -
+     - core clock, 7.5 ns
+   * - ``rst_n``
+     - in
+     - 1
+     -
+     - core reset, active low, asynchronous assert
+   * - ``ring_clk``
+     - in
+     - 1
+     -
+     - register ring clock, 40 ns, asynchronous to ``clk``
+   * - ``ring_rst_n``
+     - in
+     - 1
+     -
+     - ring reset, active low, asynchronous assert
+   * - ``test_mode``
+     - in
+     - 1
+     -
+     - 0 in functional use; 1 bypasses the reset synchronizers and enables the clock gates
+   * - ``scan_en``
+     - in
+     - 1
+     -
+     - scan shift enable, 0 in functional use
+   * - ``scan_in``
+     - in
+     - 8
+     -
+     - scan chain inputs (chains 0 to 6 on ``clk``, 7 on ``ring_clk``)
+   * - ``scan_out``
+     - out
+     - 8
+     -
+     - scan chain outputs, 0 in the RTL, connected by scan insertion
+   * - ``acc_cap_valid``
+     - in
+     - 1
+     - ``clk``
+     - capture beat valid
+   * - ``acc_cap_ready``
+     - out
+     - 1
+     - ``clk``
+     - engine accepts a capture beat
+   * - ``acc_cap_data``
+     - in
+     - 128
+     - ``clk``
+     - capture beat, lane 0 in ``[63:0]``, lane 1 in ``[127:64]``
+   * - ``acc_cap_last``
+     - in
+     - 1
+     - ``clk``
+     - marks beat 255 of a checkpoint
+   * - ``acc_restore_valid``
+     - out
+     - 1
+     - ``clk``
+     - restore beat valid, no back-pressure
+   * - ``acc_restore_data``
+     - out
+     - 128
+     - ``clk``
+     - restore beat, same lane order as capture
+   * - ``acc_restore_last``
+     - out
+     - 1
+     - ``clk``
+     - marks beat 255 of a restore
+   * - ``acc_restore_error``
+     - out
+     - 1
+     - ``clk``
+     - the rollback has failed; held until the next rollback starts or a core reset
+   * - ``acc_sample_valid``
+     - out
+     - 1
+     - ``clk``
+     - sample valid, live or replayed, no back-pressure
+   * - ``acc_sample_data``
+     - out
+     - 32
+     - ``clk``
+     - sample value
+   * - ``acc_sample_tag``
+     - out
+     - 9
+     - ``clk``
+     - the sample's time tag, as received on ``fe_tag``
+   * - ``acc_sample_replay``
+     - out
+     - 1
+     - ``clk``
+     - 1 for a sample replayed from the log, 0 for a live one
+   * - ``acc_sample_error``
+     - out
+     - 1
+     - ``clk``
+     - the replayed sample in this beat had an uncorrectable log entry
+   * - ``acc_ckpt_request``
+     - out
+     - 1
+     - ``clk``
+     - the engine asks for a checkpoint
+   * - ``acc_rollback``
+     - out
+     - 1
+     - ``clk``
+     - one-cycle pulse that starts every rollback
+   * - ``fe_valid``
+     - in
+     - 1
+     - ``clk``
+     - front-end sample valid, no back-pressure
+   * - ``fe_data``
+     - in
+     - 32
+     - ``clk``
+     - front-end sample
+   * - ``fe_tag``
+     - in
+     - 9
+     - ``clk``
+     - front-end time tag
+   * - ``upset``
+     - in
+     - 4
+     - ``clk``
+     - upset detectors; a rising edge of any bit starts a rollback
+   * - ``ring_in_valid``
+     - in
+     - 1
+     - ``ring_clk``
+     - ring frame valid
+   * - ``ring_in_data``
+     - in
+     - 48
+     - ``ring_clk``
+     - ring frame
+   * - ``ring_out_valid``
+     - out
+     - 1
+     - ``ring_clk``
+     - forwarded frame valid
+   * - ``ring_out_data``
+     - out
+     - 48
+     - ``ring_clk``
+     - forwarded frame
+
+The parameter ``RESTORE_DECODERS`` (1 or 2, default 2) sets the number of
+restore-path decoders. The parameter ``RING_BLOCK_ID`` (default ``6'h11``) is
+the engine's address on the ring.
+
+Checkpoint capture
+------------------
+
+A checkpoint is exactly 256 beats. Beat ``k`` carries word ``k`` of lane 0 in
+``acc_cap_data[63:0]`` and word ``k`` of lane 1 in ``acc_cap_data[127:64]``. A
+beat is accepted at an edge where ``acc_cap_valid`` and ``acc_cap_ready`` are
+both 1. The accelerator may leave gaps in ``acc_cap_valid``.
+
+``acc_cap_ready`` is 1 while the engine is idle, out of reset, has loaded its
+control image since the last core reset, and has capture enabled
+(``CONTROL.capture_enable``). Once the first beat is accepted, ready stays 1
+until beat 255 is accepted, so the engine never back-pressures a checkpoint.
+Ready is 0 during a restore and a replay.
+
+The edge that accepts beat 0 is the snapshot point, edge ``S``. The checkpoint
+holds exactly the samples that the accelerator took on ``acc_sample_*`` at
+edges before ``S``. The first sample delivered at or after ``S`` is the first
+one that a rollback to this checkpoint replays.
+
+``acc_cap_last`` must be 1 on beat 255 and 0 on every other beat. A beat with
+``acc_cap_last`` on the wrong beat aborts the checkpoint: the new epoch is
+discarded, ready falls after that beat, and the older committed epoch stays
+committed. A ring abort command aborts a checkpoint in progress the same way.
+
+Commit. Beat 255 is accepted at edge ``B``. The engine writes the last segment
+records and the index header and commits the new epoch at edge ``C = B + 6``.
+Ready is 1 again from edge ``C + 1`` (so it can be sampled high at ``C + 1``).
+``capture_cycles`` is ``C - S``, which is 261 for a checkpoint without gaps
+(limit 272). On commit the older epoch is freed, and the log entries before
+the new epoch's start point are freed.
+
+Rollback and restore
+--------------------
+
+A rollback starts on a rising edge of any bit of ``upset``: the bit is 1 at
+edge ``U`` and was 0 at edge ``U - 1``. A bit held high starts nothing more.
+What happens then depends on what is committed:
+
+.. list-table::
+   :header-rows: 1
+
+   * - committed epoch
+     - result
+   * - none (after a core reset, or after every checkpoint was discarded)
+     - the upset is counted and ``STATUS.upset_no_epoch`` is set; nothing is restored and ``acc_rollback`` stays 0
+   * - restorable
+     - restore and replay, as below
+   * - marked not restorable or not replayable
+     - restore runs as below with ``acc_restore_error`` 1 from beat 0 on, and no replay follows
+
+``acc_rollback`` is 1 at edge ``U + 2`` only. Restore beats follow:
+
+.. list-table::
+   :header-rows: 1
+
+   * - ``RESTORE_DECODERS``
+     - beat ``k`` is sampled at edge
+     - last beat
+     - ``upset_to_restore_cycles``
+     - ``restore_cycles``
+   * - 2
+     - ``U + 8 + k``
+     - ``U + 263``
+     - 8
+     - 263
+   * - 1
+     - ``U + 8 + 2k``
+     - ``U + 518``
+     - 8
+     - 518
+
+``acc_restore_valid`` is 1 exactly at those edges, and ``acc_restore_last`` is
+1 with beat 255. Each beat carries the committed epoch's word ``k`` of both
+lanes, with every single and double bit error corrected.
+
+An upset that starts a rollback while a checkpoint is in progress, from its
+snapshot point up to and including its commit edge, discards the new epoch:
+an upset sampled at edge ``U`` discards a checkpoint whose commit edge ``C``
+is at or after ``U + 1``, and the older committed epoch is restored. With
+``C <= U`` the new epoch is committed and is the one restored. Ready is 0
+from edge ``U + 2`` on, and no capture beat is accepted after edge ``U + 1``.
+
+A rising edge of ``upset`` during a restore or a replay restarts the rollback
+from beat 0 with the same timing. A restore beat sampled at the same edge as
+the new ``acc_rollback`` pulse still belongs to the abandoned restore. No beat
+is presented from edge ``U + 3`` until the new beat 0 at ``U + 8``.
+
+``acc_restore_error`` rises at most two cycles after the beat that showed the
+fault, for an uncorrectable word (three bad bits), for a segment whose
+recomputed CRC-32 differs from its record, and for an uncorrectable segment
+record. For a CRC fault the beat is the segment's last beat. The error stays 1
+until the next ``acc_rollback`` pulse (it is 0 at the edge where that pulse is
+sampled) or a core reset, also when it rises after the last beat. The
+accelerator must act on it during replay too. A failed rollback marks the
+committed epoch not restorable and raises ``acc_ckpt_request``.
+
+Replay and live samples
+-----------------------
+
+Live path. A sample with ``fe_valid`` 1 at edge ``F`` is delivered on
+``acc_sample_*`` at edge ``F + 2``, with ``acc_sample_replay`` 0, unless a
+rollback is in progress. Every delivered sample is written to the log once.
+
+During a rollback no sample is delivered from edge ``U + 3`` until the replay.
+Samples that arrive meanwhile are written to the log and replayed.
+
+Replay. The first replayed sample is sampled at the edge directly after the
+last restore beat (``replay_gap_cycles`` is 0). Replayed samples carry
+``acc_sample_replay`` 1 and follow at one per cycle, starting with the first
+sample delivered at or after the restored epoch's snapshot point, in the
+order in which the front-end sent them. When the replay has caught up with
+the samples that arrived, delivery goes back to live at the next sample
+without a gap in the order: every sample after the snapshot point reaches the
+accelerator exactly once after the restore, replayed or live. If the log
+holds no sample when the restore ends, delivery goes straight back to live.
+
+An uncorrectable log entry (two bad bits) is delivered with
+``acc_sample_error`` 1, ends the replay, and marks the rollback failed on the
+ring. A single bad bit is corrected and counted. After a failed rollback,
+whether by ``acc_restore_error`` or ``acc_sample_error``, the engine delivers
+no more replayed samples; at most two replayed samples follow a late
+``acc_restore_error``. Live delivery then restarts with samples that arrive
+after the failure; the ones that arrived during the rollback are not
+delivered.
+
+Time tag. The engine counts samples with a 9-bit wrapping counter. The first
+sample after a core reset loads it from ``fe_tag``. Every later sample is
+expected to carry the counter plus one; a sample whose ``fe_tag`` differs is
+counted in ``COUNT_TAG`` and sets ``STATUS.tag_mismatch``, and the counter is
+realigned to that ``fe_tag``. The sample is logged and delivered with its
+``fe_tag`` either way, so ``acc_sample_tag`` always equals the ``fe_tag`` it
+arrived with.
+
+Log and checkpoint request
+--------------------------
+
+The log holds 512 entries. Its fill is the number of samples delivered or
+logged since the committed epoch's snapshot point. With a committed epoch and
+a full log, the next sample overwrites the oldest entry and marks the
+committed epoch not replayable (``STATUS.log_overflow``). A checkpoint in
+progress is marked the same way only if the overwritten entry is its own
+first sample, and the mark is carried through its commit. With no committed
+epoch, the log is written without a fill limit.
+
+``acc_ckpt_request`` is 1 while the core is out of reset and any of these
+holds: no epoch is committed, the committed epoch is not restorable or not
+replayable, or the log fill has reached ``FILL_LEVEL``.
+
+Scrubbing
+---------
+
+While no checkpoint, restore or replay is in progress, and scrubbing is
+enabled, the engine reads one word of the committed epoch (both lanes) every
+``SCRUB_INTERVAL`` cycles, in address order. A word with one or two bad bits
+is written back corrected and counted in ``COUNT_SCRUB``. An uncorrectable
+word marks the committed epoch not restorable, sets ``STATUS.scrub_fail`` and
+raises ``acc_ckpt_request``.
+
+Conflicts
+---------
+
+.. list-table::
+   :header-rows: 1
+
+   * - requests that meet
+     - outcome
+   * - an upset and a commit in the same cycle
+     - the upset wins: a commit at ``C >= U + 1`` is discarded and the older epoch restored
+   * - restore or verify against a scrub read or write-back on a store macro
+     - the restore or verify wins; the scrub read and any pending write-back are dropped and the word is scrubbed on a later pass
+   * - a replay read of the entry being written
+     - the value being written is delivered
+   * - a checkpoint start during a restore or replay
+     - not possible: ready is 0
+   * - a ring write while the core is in reset
+     - not accepted: the frame is forwarded with the response bit 0 and no register changes
+   * - a ring read of status while a counter moves
+     - the value comes from one core cycle, at most 16 ``ring_clk`` periods old
+   * - a second upset during a restore or replay
+     - the rollback restarts from beat 0
+
+Register ring
+-------------
+
+A frame is ``{write, response, block_id[5:0], register[7:0], data[31:0]}``
+(bits 47 down to 0). A frame sampled at ``ring_clk`` edge ``R`` is forwarded
+on ``ring_out_*`` at edge ``R + 1``. ``ring_out_valid`` is ``ring_in_valid``
+delayed by one cycle.
+
+A frame whose ``block_id`` is not ``RING_BLOCK_ID``, or whose response bit is
+already 1, is forwarded unchanged. The engine answers a frame with its own
+``block_id`` and response 0: a write stores ``data`` into a writable register
+and is forwarded with response 1; a read is forwarded with response 1 and the
+register's value in ``data``. A write to a read-only or unlisted register, or
+a read of an unlisted one, is answered with response 1 and changes nothing;
+an unlisted register reads 0. While the core is in reset, or its control
+image has not been reloaded since, frames for the engine are forwarded with
+response 0.
+
+A write reaches the core at most 16 ``ring_clk`` periods after its frame.
+
+.. list-table::
+   :header-rows: 1
+
+   * - register
+     - name
+     - access
+     - reset
+     - fields
+   * - ``0x00``
+     - ``ID``
+     - R
+     - ``0x4352_0001``
+     - block identity and revision (``0x4352_0002`` in the final revision)
+   * - ``0x01``
+     - ``CONTROL``
+     - RW
+     - ``0x0000_0003``
+     - bit 0 ``capture_enable``, bit 1 ``scrub_enable``
+   * - ``0x02``
+     - ``COMMAND``
+     - W
+     -
+     - bit 0 abort the checkpoint in progress, bit 1 clear ``STATUS`` flags and counters; reads 0
+   * - ``0x03``
+     - ``FILL_LEVEL``
+     - RW
+     - ``0x0000_0180``
+     - bits 9:0, log fill that raises ``acc_ckpt_request``
+   * - ``0x04``
+     - ``SCRUB_INTERVAL``
+     - RW
+     - ``0x0000_0040``
+     - bits 15:0, cycles between scrub reads (0 reads as 1)
+   * - ``0x05``
+     - ``INJECT``
+     - RW
+     - 0
+     - bit 0 ``arm``, bits 2:1 ``target``, bit 3 ``lane``, bits 15:8 ``word``
+   * - ``0x06``
+     - ``INJECT_MASK_LO``
+     - RW
+     - 0
+     - mask bits 31:0
+   * - ``0x07``
+     - ``INJECT_MASK_HI``
+     - RW
+     - 0
+     - mask bits 63:32
+   * - ``0x08``
+     - ``INJECT_MASK_CHECK``
+     - RW
+     - 0
+     - mask bits 15:0 of the check field
+   * - ``0x10``
+     - ``STATUS``
+     - R
+     - 0
+     - see below
+   * - ``0x11``
+     - ``EPOCH``
+     - R
+     - 0
+     - bits 15:0 checkpoints committed, bits 31:16 checkpoints discarded
+   * - ``0x12``
+     - ``COUNT_ROLLBACK``
+     - R
+     - 0
+     - bits 15:0 rollbacks started, bits 31:16 rollbacks failed
+   * - ``0x13``
+     - ``COUNT_CORRECT``
+     - R
+     - 0
+     - bits 15:0 store words corrected on restore, bits 31:16 log entries corrected on replay
+   * - ``0x14``
+     - ``COUNT_SCRUB``
+     - R
+     - 0
+     - bits 15:0 words corrected by the scrubber, bits 31:16 upsets with no epoch
+   * - ``0x15``
+     - ``COUNT_TAG``
+     - R
+     - 0
+     - bits 15:0 tag mismatches
+   * - ``0x16``
+     - ``LOG``
+     - R
+     - 0
+     - bits 8:0 write pointer, bits 17:9 committed start pointer, bits 27:18 fill
+   * - ``0x17``
+     - ``COUNT_VERIFY``
+     - R
+     - 0
+     - final revision: bits 15:0 verify mismatches; 0 in the base revision
+
+``STATUS`` bits: 0 ``committed``, 1 ``epoch`` (which store holds the committed
+epoch), 2 ``not_restorable``, 3 ``log_overflow``, 6:4 ``state`` (0 idle, 1
+capture, 2 verify, 3 restore, 4 replay), 7 ``rollback_failed``, 8
+``fail_store`` (uncorrectable word), 9 ``fail_crc``, 10 ``fail_log``
+(uncorrectable log entry), 11 ``fail_marked`` (epoch was already marked), 12
+``upset_no_epoch``, 13 ``tag_mismatch``, 14 ``scrub_fail``, 15
+``verify_fail`` (final revision), 16 ``inject_done``. Flags are sticky until
+``COMMAND`` bit 1 or a core reset; ``committed``, ``epoch``,
+``not_restorable``, ``log_overflow`` and ``state`` follow the design. Counters
+saturate at all ones.
+
+Error injection. Writing ``INJECT`` with ``arm`` 1 arms one injection, which
+the core applies to the next matching write after the write arrives, then sets
+``STATUS.inject_done``. Writing ``INJECT`` again with ``arm`` 1 arms the next
+one. Targets:
+
+.. list-table::
+   :header-rows: 1
+
+   * - ``target``
+     - write
+     - mask applied
+   * - 0
+     - store word ``word`` of lane ``lane`` in the next checkpoint
+     - data bits from ``MASK_HI:MASK_LO``, check bits 14:0 from ``MASK_CHECK``, after encoding
+   * - 1
+     - the same word, before encoding and after the CRC
+     - data bits from ``MASK_HI:MASK_LO``; the codeword is consistent and the segment CRC differs
+   * - 2
+     - index record ``word[5:0]`` in the next checkpoint
+     - the 64-bit codeword from ``MASK_HI:MASK_LO``
+   * - 3
+     - the next log write
+     - sample bits 31:0 from ``MASK_LO``, tag and check bits 47:32 from ``MASK_CHECK``
+
+A store codeword is 64 data bits and 15 check bits (14 BCH bits and an overall
+parity bit). One or two flipped bits are corrected, three are detected. A log
+entry is 41 data bits (sample and tag) and 7 check bits, and an index word is
+56 data bits and 8 check bits, each under SEC-DED. Index record 0 is the
+header and records 1 to 16 are the segment records (lane 0 segments 0 to 7,
+then lane 1).
+
+Resets
+------
+
+Both resets assert asynchronously and are released through two-flop
+synchronizers in their own domain. The logic behind a reset is out of reset
+from the third rising edge of its clock after the reset pin rises. Each reset
+must be held low for at least 160 ns (four ``ring_clk`` periods, 22 ``clk``
+periods), so that the handshake between the domains is cleared.
+
+.. list-table::
+   :header-rows: 1
+
+   * - reset
+     - effect
+   * - ``rst_n`` alone
+     - The core returns to idle with no committed epoch, an empty log and cleared counters and flags. All core outputs are 0 during reset (``acc_cap_ready``, every valid, ``acc_rollback``, ``acc_restore_error`` and ``acc_ckpt_request``). Samples and upsets during reset are ignored. After release the core reloads the whole control image from the ring; ``acc_cap_ready`` rises once that has arrived, and ``acc_ckpt_request`` rises as soon as the core is out of reset. Ring frames for the engine get response 0 until the reload is done. The ring registers keep their values.
+   * - ``ring_rst_n`` alone
+     - The ring registers return to their reset values, ``ring_out_valid`` is 0, and frames are dropped until the ring is out of reset. The core keeps running with the control image it has and receives the reset image within 16 ``ring_clk`` periods. A status snapshot in flight is lost.
+   * - both
+     - both of the above
+
+``test_mode`` 1 bypasses the reset synchronizers, so the reset pins reach the
+flops directly. It is 0 in functional use.
+
+Rates
+-----
+
+A checkpoint takes 261 cycles without gaps (limit 272). A restore takes 263
+cycles with two decoders (limit 272). The logger takes one sample every cycle
+in bursts, and at one sample in four sustained the log delivers at least 250
+unique samples in order per 1000 cycles. A rollback replays in full when
+``(P + D + R) / 3 <= 512``, with ``P`` the cycles between snapshot points,
+``D`` from snapshot to commit and ``R`` the restore time.
