@@ -1,0 +1,263 @@
+Elgafar-CRE implementation plan
+===============================
+
+Elgafar-CRE is the checkpoint-rollback engine of a radiation-tolerant payload
+signal processor. It sits between the sensor front-end and the processing
+accelerator, stores the accelerator's state in one of two epochs, logs every
+front-end sample since the committed checkpoint, and after an upset streams
+the committed state back to the accelerator and replays the log. It is one
+flat hardened level, ``elgafar_cre``, in IHP SG13G2 at 133 MHz, with 14 SRAM
+macros and about 29,000 placed standard cells.
+
+This plan is the block's specification as implemented. The port-level
+behaviour is in *Elgafar-CRE interface*, and the code definitions in *Codes*.
+
+Function
+--------
+
+Capture
+   The accelerator streams its state as 256 beats of 128 bits, one 64-bit
+   word of each lane per beat. Each word gets a DEC-TED BCH code of 15 check
+   bits, and each segment of 32 words a CRC-32. Capture writes into the
+   inactive epoch and never back-pressures an accepted checkpoint.
+
+Checkpoint store
+   Each epoch has, per lane, one 256x64 data macro and one 256x16 check
+   macro, so an epoch holds 4 KB of state in 16 segments.
+
+Epoch index
+   One 64x64 macro per epoch holds the header (log start pointer, epoch
+   sequence number) and 16 segment records (CRC, lane, segment, sequence
+   number), each word under SEC-DED (56 data and 8 check bits).
+
+Input logger
+   Each 32-bit sample and its 9-bit time tag are written under SEC-DED (41
+   data and 7 check bits) to two-port 256x32 and 256x16 macros. The two
+   epochs' rings form one circular log of 512 entries, each sample written
+   once.
+
+Restore
+   After an upset the committed epoch is read, corrected by the restore
+   decoders and streamed back, one beat per cycle with two decoders; its
+   segment CRCs are recomputed and compared with the records. The log is
+   replayed directly after the last beat. Between restores a scrubber reads
+   the committed epoch and writes corrected words back.
+
+Sequencer
+   Orders capture, commit, abort, restore and replay. Its state, epoch
+   pointer, committed flag, log pointers and replay select are held in three
+   copies, each computing its next state from voted values through its own
+   voters.
+
+Clocks, resets and modes
+------------------------
+
+.. list-table::
+   :header-rows: 1
+
+   * - clock
+     - period
+     - relation
+   * - ``clk``
+     - 7.5 ns in ``func`` and ``scan_capture``, 40 ns in ``scan_shift``
+     - core
+   * - ``ring_clk``
+     - 40 ns in every mode
+     - asynchronous to ``clk``
+
+.. list-table::
+   :header-rows: 1
+
+   * - mode
+     - ``test_mode``
+     - ``scan_en``
+     - clocks
+   * - ``func``
+     - 0
+     - 0
+     - 7.5 ns and 40 ns
+   * - ``scan_shift``
+     - 1
+     - 1
+     - both 40 ns
+   * - ``scan_capture``
+     - 1
+     - 0
+     - 7.5 ns and 40 ns (at-speed capture)
+
+Setup uncertainty is 3% of each period (0.225 ns and 1.2 ns) and hold
+uncertainty 50 ps. Timing is signed off at slow (1.08 V, 125 C) with 5% OCV
+and extracted parasitics, and hold also at fast (1.32 V, -40 C).
+
+Each domain has an active-low reset that asserts asynchronously and is
+released through a two-flop synchronizer of its own domain. The core has
+three synchronizers, one for each sequencer copy and its upset input
+register, and the rest of the core takes their majority, so that an upset in
+one synchronizer cannot clear all three copies. ``test_mode`` bypasses the
+synchronizers. Each reset must be held for at least 160 ns: four ``ring_clk``
+periods are needed so that the ring side of the handshake sees a core
+request fall, and the core raises no new request until its acknowledge
+synchronizer has refilled.
+
+Ring and core exchange the control image and status snapshots over a
+four-phase handshake. The holding register has no reset and is loaded only
+while request and acknowledge are both low. After a core reset the whole
+control image is sent again before a capture is accepted.
+
+Latency and throughput
+----------------------
+
+From an upset to the first restore word, with edge 0 the edge that samples
+``upset``:
+
+.. list-table::
+   :header-rows: 1
+
+   * - step
+     - edge
+   * - ``upset`` sampled into the three input registers
+     - 0
+   * - voted decision in the three copies; store read address and enable registered; ``acc_rollback`` registered
+     - 1
+   * - SRAM samples the address
+     - 2
+   * - read data register at the macro
+     - 3
+   * - decoder syndrome register
+     - 4
+   * - decoder locator register
+     - 5
+   * - corrected word register
+     - 6
+   * - ``acc_restore_data`` output register at the west edge
+     - 7
+   * - accelerator samples beat 0
+     - 8
+
+The specification allows at most 8, so this chain has no spare stage. With
+one decoder the lane 1 word of each beat is corrected one cycle after lane 0
+and goes straight into the output register, so beat 0 still arrives at edge
+8. A restore is 256 beats: with two decoders the last beat is sampled at edge
+263, within the specification's 512 / 2 + 16 = 272. With one decoder it is at
+edge 518, within 512 + 16 = 528, but the sign-off limit of 272 cycles is
+taken for two decoders, which is therefore the size built.
+
+A checkpoint commits six cycles after its last beat is accepted, 261 cycles
+after the snapshot point, within 256 + 16 = 272.
+
+Log capacity
+------------
+
+At one sample in four, a rollback replays in full when the log holds every
+sample from the committed snapshot through the restore and the catch-up.
+Replay runs at one sample a cycle while new samples arrive at one in four,
+so the catch-up takes a third of the backlog's age, and the log must hold
+``(P + D + R) / 3`` entries, with ``P`` the cycles between snapshots, ``D``
+from snapshot to commit and ``R`` the restore time:
+
+.. list-table::
+   :header-rows: 1
+
+   * - revision, decoders
+     - ``D``
+     - ``R``
+     - largest ``P`` for 512 entries
+   * - base, 2
+     - 261
+     - 264
+     - 1011
+   * - base, 1
+     - 261
+     - 519
+     - 756
+   * - final, 2
+     - about 535
+     - 264
+     - 737
+   * - final, 1
+     - about 780
+     - 519
+     - about 237, shorter than ``D``: no full replay
+
+With a full log the next sample overwrites the oldest entry and marks the
+committed epoch not replayable, so a later rollback from it fails visibly
+instead of replaying with a gap. ``acc_ckpt_request`` is raised at a
+programmable fill level (384 entries after reset) so that the accelerator
+checkpoints in time.
+
+Timing budgets
+--------------
+
+SRAM read path
+   The macros give read data 5.04 to 5.39 ns after the clock at slow (the
+   256x32 two-port macro is the slowest). With the 5% late derate that is
+   5.66 ns; with 0.225 ns of uncertainty, about 0.15 ns of register setup and
+   0.1 ns of wire, about 1.3 ns remain in a 7.5 ns cycle. Every macro output
+   is therefore captured by a register at the macro's pin edge with no logic
+   in front, and the macros' clock pins are clocked ahead of the register
+   leaves, which adds the difference to this path.
+
+Hold at macro inputs
+   Data pins need up to 1.0 ns of hold at slow and 0.4 ns at fast (address
+   pins 0.85 ns). Every macro input is driven straight from a register, its
+   slew is capped, and the router's hold repair adds delay where the
+   register's own clock-to-output is short.
+
+Port budgets
+   The outside takes 3.0 ns of each accelerator path, 3.75 ns of each
+   front-end and upset path and 18 ns of each ring path, counted from the
+   mean clock arrival at the port registers. Inputs go into a register at
+   the port edge and outputs leave from one, so each port path is one
+   buffer, a wire across at most the block's half width and a register,
+   inside the remaining 4.5 ns (accelerator) or 3.75 ns (front-end).
+
+Clock-domain crossings
+   Only the handshake request, acknowledge, the holding registers and the
+   reset synchronizers cross between ``clk`` and ``ring_clk``. Each crossing
+   has a bounded maximum delay of one ``clk`` period, so that the holding
+   register settles well inside the two-flop synchronizer's delay.
+
+Memories
+--------
+
+.. list-table::
+   :header-rows: 1
+
+   * - instances
+     - macro
+     - size (um)
+     - use
+   * - ``u_store_l{0,1}_e{0,1}_data``
+     - ``RM_IHPSG13_1P_256x64_c2_bm_bist``
+     - 784.48 x 118.78
+     - store data, one per lane and epoch
+   * - ``u_store_l{0,1}_e{0,1}_check``
+     - ``RM_IHPSG13_1P_256x16_c2_bm_bist``
+     - 236.80 x 118.78
+     - BCH check bits
+   * - ``u_index_e{0,1}``
+     - ``RM_IHPSG13_1P_64x64_c2_bm_bist``
+     - 784.48 x 64.36
+     - epoch index
+   * - ``u_log_e{0,1}_sample``
+     - ``RM_IHPSG13_2P_256x32_c2_bm_bist``
+     - 702.83 x 136.97
+     - log ring of each epoch, sample
+   * - ``u_log_e{0,1}_tag``
+     - ``RM_IHPSG13_2P_256x16_c2_bm_bist``
+     - 419.95 x 136.97
+     - tag and check bits
+
+The 14 macros cover 893,800 um2. Their BIST pins are tied inactive and
+``A_DLY`` and ``B_DLY`` are tied to 1 in the wrappers.
+
+Revisions
+---------
+
+The base revision commits an epoch once its last segment record is
+written. The final drop adds verify-before-commit: the sequencer reads the
+new epoch back through the restore decoders, recomputes each segment CRC and
+commits only on a full match; on a mismatch it discards the epoch, keeps the
+older one, and raises ``STATUS.verify_fail`` and ``COUNT_VERIFY``. It is
+delivered as a patch to the RTL and is placed and routed again in the same
+outline, with every pin and the keep-out unchanged.
