@@ -33,12 +33,6 @@ def gf_pow(a, n):
     return EXP[(LOG[a] * n) % FIELD_ORDER]
 
 
-def gf_div(a, b):
-    if a == 0:
-        return 0
-    return EXP[(LOG[a] - LOG[b]) % FIELD_ORDER]
-
-
 def parity(word):
     return bin(word).count("1") & 1
 
@@ -548,6 +542,8 @@ class Engine:
                 self.emit("log_overflow", edge)
             self.not_replayable = True
             self.status["log_overflow"] = True
+            # Fail a rollback whose first entry is lost before its replay starts,
+            # because that replay could not be complete.
             rollback = self.rollback
             if rollback and rollback.phase == "restore" and rollback.fault_edge is None:
                 self.restore_fault(rollback, edge, edge + LATE_ERROR_CYCLES, "fail_marked")
@@ -596,6 +592,8 @@ class Engine:
             self.emit("rollback", edge)
             if self.checkpoint:
                 self.discard(edge, "upset", edge)
+        # An abandoned rollback keeps its outputs up to the new pulse, since a
+        # beat sampled with that pulse still belongs to it.
         if current and edge > current.upset + ROLLBACK_PULSE_DELAY:
             self.previous_rollback = None
             active = current
