@@ -203,10 +203,12 @@ holds exactly the samples that the accelerator took on ``acc_sample_*`` at
 edges before ``S``. The first sample delivered at or after ``S`` is the first
 one that a rollback to this checkpoint replays.
 
-``acc_cap_last`` must be 1 on beat 255 and 0 on every other beat. A beat with
-``acc_cap_last`` on the wrong beat aborts the checkpoint: the new epoch is
-discarded, ready falls after that beat, and the older committed epoch stays
-committed. A ring abort command aborts a checkpoint in progress the same way.
+``acc_cap_last`` must be 1 on beat 255 and 0 on every other beat. A beat
+that breaks this rule (``acc_cap_last`` 1 before beat 255, or 0 on beat 255)
+aborts the checkpoint: the new epoch is discarded, the older committed epoch
+stays committed, ready is 0 at the edge after that beat, and ready is 1 again
+at most four cycles later. A ring abort command aborts a checkpoint in
+progress the same way, if it reaches the core before the commit edge.
 
 Commit. Beat 255 is accepted at edge ``B``. The engine writes the last segment
 records and the index header and commits the new epoch at edge ``C = B + 6``.
@@ -259,8 +261,9 @@ What happens then depends on what is committed:
 1 with beat 255. Each beat carries the committed epoch's word ``k`` of both
 lanes, with every single and double bit error corrected.
 
-An upset that starts a rollback while a checkpoint is in progress, from its
-snapshot point up to and including its commit edge, discards the new epoch:
+Every upset rising edge while a checkpoint is in progress, from its snapshot
+point up to and including its commit edge, discards the new epoch, also when
+no epoch is committed (it is then counted as an upset with no epoch):
 an upset sampled at edge ``U`` discards a checkpoint whose commit edge ``C``
 is at or after ``U + 1``, and the older committed epoch is restored. With
 ``C <= U`` the new epoch is committed and is the one restored. Ready is 0
@@ -274,11 +277,14 @@ is presented from edge ``U + 3`` until the new beat 0 at ``U + 8``.
 ``acc_restore_error`` rises at most two cycles after the beat that showed the
 fault, for an uncorrectable word (three bad bits), for a segment whose
 recomputed CRC-32 differs from its record, and for an uncorrectable segment
-record. For a CRC fault the beat is the segment's last beat. The error stays 1
+record, which counts as a CRC fault of its segment. For a CRC fault the beat
+is the segment's last beat. The header record is not read on restore: the
+sequencer holds the start pointer and the marks. The error stays 1
 until the next ``acc_rollback`` pulse (it is 0 at the edge where that pulse is
 sampled) or a core reset, also when it rises after the last beat. The
-accelerator must act on it during replay too. A failed rollback marks the
-committed epoch not restorable and raises ``acc_ckpt_request``.
+accelerator must act on it during replay too. A failed rollback, by either
+error output, marks the committed epoch not restorable and raises
+``acc_ckpt_request``.
 
 Replay and live samples
 -----------------------
@@ -305,9 +311,11 @@ An uncorrectable log entry (two bad bits) is delivered with
 ring. A single bad bit is corrected and counted. After a failed rollback,
 whether by ``acc_restore_error`` or ``acc_sample_error``, the engine delivers
 no more replayed samples; at most two replayed samples follow a late
-``acc_restore_error``. Live delivery then restarts with samples that arrive
-after the failure; the ones that arrived during the rollback are not
-delivered.
+``acc_restore_error``. Let ``X`` be the edge at which the error output is
+first sampled high and ``L`` the edge of the last restore beat. A sample
+with ``fe_valid`` at edge ``F`` and ``F + 2 > max(X, L)`` is delivered live
+at ``F + 2``; the samples between that were not replayed are not delivered.
+Ready stays 0 until ``max(X, L) + 1``.
 
 Time tag. The engine counts samples with a 9-bit wrapping counter. The first
 sample after a core reset loads it from ``fe_tag``. Every later sample is
@@ -326,7 +334,9 @@ a full log, the next sample overwrites the oldest entry and marks the
 committed epoch not replayable (``STATUS.log_overflow``). A checkpoint in
 progress is marked the same way only if the overwritten entry is its own
 first sample, and the mark is carried through its commit. With no committed
-epoch, the log is written without a fill limit.
+epoch, the log is written without a fill limit. An overflow while a
+rollback from the committed epoch is in progress fails it:
+``acc_restore_error`` rises within two cycles and the replay stops.
 
 ``acc_ckpt_request`` is 1 while the core is out of reset and any of these
 holds: no epoch is committed, the committed epoch is not restorable or not
@@ -355,7 +365,7 @@ Conflicts
    * - restore or verify against a scrub read or write-back on a store macro
      - the restore or verify wins; the scrub read and any pending write-back are dropped and the word is scrubbed on a later pass
    * - a replay read of the entry being written
-     - the value being written is delivered
+     - the value being written is delivered, as a replayed sample
    * - a checkpoint start during a restore or replay
      - not possible: ready is 0
    * - a ring write while the core is in reset
@@ -488,11 +498,15 @@ capture, 2 verify, 3 restore, 4 replay), 7 ``rollback_failed``, 8
 ``verify_fail`` (final revision), 16 ``inject_done``. Flags are sticky until
 ``COMMAND`` bit 1 or a core reset; ``committed``, ``epoch``,
 ``not_restorable``, ``log_overflow`` and ``state`` follow the design. Counters
-saturate at all ones.
+saturate at all ones. Store counters count lane words (a beat with both
+lanes corrected counts two). Epoch sequence numbers start at 1 after a core
+reset and rise by one at each commit.
 
 Error injection. Writing ``INJECT`` with ``arm`` 1 arms one injection, which
 the core applies to the next matching write after the write arrives, then sets
-``STATUS.inject_done``. Writing ``INJECT`` again with ``arm`` 1 arms the next
+``STATUS.inject_done``. An injection is used up by its write even if that
+checkpoint is later discarded; one that names an index record above 16 never
+fires. Writing ``INJECT`` again with ``arm`` 1 arms the next
 one. Targets:
 
 .. list-table::
