@@ -78,7 +78,7 @@ module cre_bch_dec #(
 
     wire [77:0] in_word = {in_data, in_check[13:0]};
 
-    // Stage 1: syndromes and overall parity
+    // Syndromes and overall parity
     wire [6:0] s1_next;
     wire [6:0] s3_next;
 
@@ -117,7 +117,7 @@ module cre_bch_dec #(
         syn_tag     <= in_tag;
     end
 
-    // Stage 2: T = S3 + S1^3
+    // Locator term T = S3 + S1^3
     wire [48:0] s1_products;
     wire [6:0]  t_next;
 
@@ -155,7 +155,7 @@ module cre_bch_dec #(
         loc_tag     <= syn_tag;
     end
 
-    // Stage 3: position search over all 78 positions
+    // Root search over all 78 positions
     wire [13:0] locator = {loc_t, loc_s1};
     wire [77:0] roots;
 
