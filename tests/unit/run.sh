@@ -43,7 +43,7 @@ run_bench() {
     grep "^$name: " "$log" | sed 's/^/   /'
     if [ $status -ne 0 ] || ! grep -qx 'UNIT PASS' "$log" || grep -q 'UNIT FAIL' "$log"; then
         echo "   FAIL (exit $status, see $log)"
-        grep -E 'Error|error|UNIT FAIL' "$log" | head -20 | sed 's/^/   /'
+        grep -E 'Error|error|FATAL|Fatal' "$log" | head -20 | sed 's/^/   /'
         return 1
     fi
     echo "   pass"
