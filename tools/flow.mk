@@ -1,0 +1,106 @@
+# Tool commands of the flow
+#
+# Synthesis is gatesyn, placement and routing laypnr (driving the
+# OpenROAD-flow-scripts makefile), equivalence eqcheck. The top-level
+# Makefile names only the targets below.
+
+GATESYN ?= gatesyn
+LAYPNR ?= /usr/local/bin/laypnr
+EQCHECK ?= eqcheck
+FLOW_HOME ?= /opt/orfs/flow
+PDK_ROOT ?= /opt/pdk
+export FLOW_HOME PDK_ROOT
+
+BUILD ?= build
+THREADS ?= 8
+REV ?= base
+EQCHECK_SECONDS ?= 900
+
+SYNTH_DIR = $(BUILD)/synth
+STAMPS = $(BUILD)/stamps/$(REV)
+ORFS_WORK = $(abspath $(BUILD))/orfs
+ORFS_RESULTS = $(ORFS_WORK)/results/ihp-sg13g2/elgafar_cre/$(REV)
+ORFS_LOGS = $(ORFS_WORK)/logs/ihp-sg13g2/elgafar_cre/$(REV)
+ORFS_REPORTS = $(ORFS_WORK)/reports/ihp-sg13g2/elgafar_cre/$(REV)
+ORFS_OBJECTS = $(ORFS_WORK)/objects/ihp-sg13g2/elgafar_cre/$(REV)
+PLACED_DEF = $(ORFS_RESULTS)/3_place.def
+PLACED_NETLIST = $(ORFS_RESULTS)/3_place.v
+
+RTL_FILES = $(sort $(wildcard rtl/*.v))
+SDC = flow/elgafar_cre.sdc
+CELL_LIB = $(FLOW_HOME)/platforms/ihp-sg13g2/lib/sg13g2_stdcell_slow_1p08V_125C.lib
+MACRO_LIBS = $(foreach m,1P_256x64 1P_256x16 1P_64x64 2P_256x32 2P_256x16,$(PDK_ROOT)/ihp-sg13g2/libs.ref/sg13g2_sram/lib/RM_IHPSG13_$(m)_c2_bm_bist_slow_1p08V_125C.lib)
+
+FLOORPLAN_INPUTS = flow/config.mk flow/geometry.tcl flow/pins.tcl flow/tracks.tcl \
+    flow/fastroute.tcl flow/floorplan.tcl flow/macro_place.tcl flow/rows.tcl flow/pdn.tcl \
+    tools/flow.mk
+PLACE_INPUTS = flow/scan_stitch.tcl flow/report_place.tcl tools/views.tcl
+
+ORFS = $(MAKE) --no-print-directory -f $(FLOW_HOME)/Makefile \
+    DESIGN_CONFIG=$(CURDIR)/flow/config.mk WORK_HOME=$(ORFS_WORK) FLOW_VARIANT=$(REV) \
+    OPENROAD_EXE=$(LAYPNR) NUM_CORES=$(THREADS) \
+    SYNTH_NETLIST_FILES=$(abspath $(SYNTH_DIR))/elgafar_cre.v \
+    -o $(ORFS_RESULTS)/1_2_yosys.v -o $(ORFS_RESULTS)/1_2_yosys.sdc
+
+.PHONY: FORCE
+FORCE:
+
+# Versions of the tools, part of every stage's stamp
+$(STAMPS)/tools.txt: FORCE
+	@mkdir -p $(STAMPS)
+	@{ $(GATESYN) --version; $(LAYPNR) -version; $(EQCHECK) --version; } > $@.new 2>&1
+	@cmp -s $@.new $@ || mv $@.new $@
+	@rm -f $@.new
+
+# Synthesis
+$(STAMPS)/synth.sum: FORCE $(STAMPS)/tools.txt
+	@flow/stamp.sh $@ $(RTL_FILES) tools/synth.tcl $(SDC) $(STAMPS)/tools.txt
+
+$(SYNTH_DIR)/elgafar_cre.v: $(STAMPS)/synth.sum
+	@echo "synth: $(words $(RTL_FILES)) RTL files, $(THREADS) threads"
+	rm -rf $(SYNTH_DIR)
+	mkdir -p $(SYNTH_DIR)
+	$(GATESYN) tools/synth.tcl $(SYNTH_DIR) $(SDC) $(THREADS) $(RTL_FILES) > $(SYNTH_DIR)/synth.log 2>&1 \
+	    || { tail -40 $(SYNTH_DIR)/synth.log; rm -f $@; exit 1; }
+	cp $(SDC) $(SYNTH_DIR)/elgafar_cre.sdc
+	@grep -h "FLOW-040\|Chip area for top" $(SYNTH_DIR)/synth.log
+
+# Floorplan, macros, rows and grid
+$(STAMPS)/floorplan.sum: $(SYNTH_DIR)/elgafar_cre.v FORCE
+	@flow/stamp.sh $@ $(SYNTH_DIR)/elgafar_cre.v $(SDC) $(FLOORPLAN_INPUTS) $(STAMPS)/tools.txt
+
+$(ORFS_RESULTS)/2_floorplan.odb: $(STAMPS)/floorplan.sum
+	rm -rf $(ORFS_RESULTS) $(ORFS_LOGS) $(ORFS_REPORTS) $(ORFS_OBJECTS)
+	mkdir -p $(ORFS_RESULTS)
+	cp $(SYNTH_DIR)/elgafar_cre.v $(ORFS_RESULTS)/1_2_yosys.v
+	cp $(SDC) $(ORFS_RESULTS)/1_2_yosys.sdc
+	$(ORFS) floorplan || { rm -f $@; exit 1; }
+
+# Global placement, scan stitching, repair and detailed placement
+$(STAMPS)/place.sum: $(ORFS_RESULTS)/2_floorplan.odb FORCE
+	@flow/stamp.sh $@ $(STAMPS)/floorplan.sum $(PLACE_INPUTS)
+
+$(PLACED_DEF): $(STAMPS)/place.sum
+	rm -f $(ORFS_RESULTS)/3_* $(ORFS_LOGS)/3_* $(ORFS_REPORTS)/3_*
+	$(ORFS) place place_repair_timing || { rm -f $(ORFS_RESULTS)/3_6_place_repair_timing.odb; exit 1; }
+	cd $(ORFS_RESULTS) && $(LAYPNR) -exit -threads $(THREADS) $(CURDIR)/tools/views.tcl > $(ORFS_LOGS)/3_7_views.log 2>&1 \
+	    || { tail -20 $(ORFS_LOGS)/3_7_views.log; exit 1; }
+	@cat $(ORFS_REPORTS)/3_place_summary.txt
+
+# Equivalence of the placed netlist with the RTL
+EQCHECK_DIR = $(realpath $(BUILD))/eqcheck/$(REV)
+
+$(BUILD)/eqcheck/$(REV)/pass: $(PLACED_DEF) $(STAMPS)/synth.sum
+	rm -rf $(EQCHECK_DIR)
+	mkdir -p $(EQCHECK_DIR)/in
+	$(GATESYN) ref --top elgafar_cre --lib $(CELL_LIB) $(foreach lib,$(MACRO_LIBS),--lib $(lib)) \
+	    --remove-port scan_out --findings $(EQCHECK_DIR)/in/ref.found -o $(EQCHECK_DIR)/in/ref.v $(RTL_FILES) \
+	    > $(EQCHECK_DIR)/ref.log 2>&1 || { tail -20 $(EQCHECK_DIR)/ref.log; exit 1; }
+	cp $(ORFS_RESULTS)/3_place_eq.v $(EQCHECK_DIR)/in/net.v
+	cp -r $(SYNTH_DIR)/stages $(EQCHECK_DIR)/in/stages
+	sed -e 's|@CELL_LIB@|$(CELL_LIB)|' -e 's|@SECONDS@|$(EQCHECK_SECONDS)|' -e 's|@THREADS@|$(THREADS)|' \
+	    tools/eqcheck.yaml > $(EQCHECK_DIR)/job.yaml
+	cd $(EQCHECK_DIR) && $(EQCHECK) --config job.yaml > eqcheck.log 2>&1; status=$$?; \
+	    tail -15 eqcheck.log; \
+	    if [ $$status -ne 0 ]; then echo "eqcheck: exit $$status, not proved"; exit 1; fi
+	touch $@
