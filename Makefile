@@ -1,0 +1,43 @@
+# Elgafar-CRE build
+
+BUILD ?= build
+THREADS ?= 8
+REV ?= base
+
+include tools/flow.mk
+
+.PHONY: synth floorplan place eqcheck early floorplan-check bench model ci-flow
+
+# Synthesized netlist and its constraints
+synth: $(SYNTH_DIR)/elgafar_cre.v
+
+# Floorplan, macros, pins, keep-out, grid and scan flops
+floorplan: $(ORFS_RESULTS)/2_floorplan.odb
+
+# Placement with scan chains and timing repair, and its DEF
+place: $(PLACED_DEF)
+
+# Placed netlist against the RTL
+eqcheck: $(BUILD)/eqcheck/$(REV)/pass
+
+# Constraints and taps of the placed design at every mode and corner
+early: $(PLACED_DEF)
+	signoff run signoff/elgafar_cre.toml --early $(patsubst $(CURDIR)/%,%,$(PLACED_DEF))
+
+# Placed design against the floorplan and scan targets
+floorplan-check: $(PLACED_DEF)
+	openroad -no_init -no_splash -exit -threads $(THREADS) flow/checks/floorplan_check.tcl \
+	    -def $(PLACED_DEF) -config flow/config.mk
+
+bench:
+	tb/run.sh
+
+model:
+	$(MAKE) -C model/murphi
+
+ci-flow:
+	$(MAKE) synth
+	$(MAKE) place
+	$(MAKE) floorplan-check
+	$(MAKE) eqcheck
+	$(MAKE) early

@@ -1,0 +1,74 @@
+# Pin placement by edge
+
+source [file join [file dirname [info script]] geometry.tcl]
+
+# Spread pins evenly over one stretch of an edge, on the routing tracks
+proc spread_pins {names edge from to} {
+    set die [[ord::get_db_block] getDieArea]
+    set micron [expr {double([[ord::get_db_block] getDbUnitsPerMicron])}]
+    set count [llength $names]
+    set step [expr {($to - $from) / $count}]
+    set index 0
+    foreach name $names {
+        set along [expr {$from + ($index + 0.5) * $step}]
+        if {$edge eq "west" || $edge eq "east"} {
+            set along [expr {round($along / 0.42) * 0.42}]
+            set x [expr {$edge eq "west" ? 0.0 : [$die xMax] / $micron}]
+            place_pin -pin_name $name -layer Metal3 -location [list $x $along] \
+                -pin_size {0.8 0.2} -force_to_die_boundary
+        } else {
+            set along [expr {round($along / 0.48) * 0.48}]
+            set y [expr {$edge eq "south" ? 0.0 : [$die yMax] / $micron}]
+            place_pin -pin_name $name -layer Metal2 -location [list $along $y] \
+                -pin_size {0.2 0.8} -force_to_die_boundary
+        }
+        incr index
+    }
+}
+
+proc bus {name low high} {
+    set bits {}
+    for {set bit $low} {$bit <= $high} {incr bit} {
+        lappend bits "$name\[$bit\]"
+    }
+    return $bits
+}
+
+# Interleave capture and restore bits of one lane
+proc lane_pins {lane} {
+    set names {}
+    for {set bit [expr {$lane * 64}]} {$bit < ($lane + 1) * 64} {incr bit} {
+        lappend names "acc_cap_data\[$bit\]" "acc_restore_data\[$bit\]"
+    }
+    return $names
+}
+
+# West edge: each lane's streams face its logic band, samples above lane 1
+set lane0_low [expr {$geometry::lane0_band_y + 5.0}]
+set lane0_high [expr {$geometry::lane0_e0_y - 5.0}]
+set lane1_low [expr {$geometry::lane1_band_y + 5.0}]
+set lane1_high [expr {$geometry::lane1_e0_y - 5.0}]
+set lane1_split [expr {$lane1_low + 0.74 * ($lane1_high - $lane1_low)}]
+spread_pins [concat {acc_cap_valid acc_cap_ready acc_cap_last} [lane_pins 0]] west $lane0_low $lane0_high
+spread_pins [concat [lane_pins 1] {acc_restore_valid acc_restore_last acc_restore_error}] west $lane1_low $lane1_split
+set sample_pins [concat {acc_sample_valid acc_sample_replay acc_sample_error} \
+    [bus acc_sample_data 0 31] [bus acc_sample_tag 0 8] {acc_ckpt_request acc_rollback}]
+spread_pins $sample_pins west $lane1_split $lane1_high
+
+# North edge over the sequencer and logger control region
+set north_pins [concat [bus upset 0 3] {fe_valid} [bus fe_data 0 31] [bus fe_tag 0 8]]
+spread_pins $north_pins north [expr {$geometry::store_right + 20.0}] [expr {$geometry::core_right - 20.0}]
+
+# South edge east of the index macros, over the ring interface
+set south_pins [concat {ring_clk ring_rst_n ring_in_valid} [bus ring_in_data 0 47] \
+    {ring_out_valid} [bus ring_out_data 0 47]]
+spread_pins $south_pins south [expr {$geometry::index_x + $geometry::index_width + $geometry::end_gap}] \
+    [expr {$geometry::core_right - 20.0}]
+
+# East edge: clock in the middle of the tag band, test and scan around it
+# The log macros sit flush with the east edge, so the band between the tag
+# rows is the free stretch nearest the middle of the edge.
+set middle [expr {$geometry::tag_band_y + $geometry::log_band / 2.0}]
+spread_pins [concat [bus scan_in 0 7] {scan_en test_mode rst_n}] east [expr {$middle - 50.0}] [expr {$middle - 4.0}]
+spread_pins {clk} east [expr {$middle - 2.0}] [expr {$middle + 2.0}]
+spread_pins [bus scan_out 0 7] east [expr {$middle + 4.0}] [expr {$middle + 40.0}]

@@ -1,0 +1,20 @@
+#!/bin/sh
+# Content stamp of a stage's inputs
+#
+# Usage: flow/stamp.sh STAMP FILE...
+# Rewrites STAMP only when the sum of the files' names and contents changes,
+# so make redoes a stage for a new content and never for a new date.
+stamp=$1
+shift
+mkdir -p "$(dirname "$stamp")"
+for file in "$@"; do
+    if [ ! -f "$file" ]; then
+        echo "stamp: $file is missing" >&2
+        exit 1
+    fi
+done
+sum=$(for file in "$@"; do printf '%s ' "$file"; sha256sum < "$file"; done | sha256sum | cut -d' ' -f1)
+if [ ! -f "$stamp" ] || [ "$(cat "$stamp")" != "$sum" ]; then
+    echo "$sum" > "$stamp"
+    echo "stamp: $(basename "$stamp" .sum) inputs changed"
+fi
