@@ -81,6 +81,7 @@ var
   epoch: epoch_t;
   rollback: epoch_t;
   rollbackFailed: boolean;
+  restoreError: boolean;
 
   -- accelerator
   accSynced: boolean;
@@ -155,6 +156,7 @@ begin
     undefine cycle;
     undefine rollback;
     rollbackFailed := false;
+    restoreError := false;
     replayDue := false;
   endif;
   if phase != CAPTURE & phase != CLOSING then undefine capture; endif;
@@ -339,18 +341,17 @@ begin
       capture.mark := true;
     endif;
 
-    -- Fail a rollback whose unread entry is overwritten
-    if oldPhase = ROLLBACK & !rollback.mark & !rollbackFailed then
+    -- Fail the rollback on an overflow of its epoch
+    if oldPhase = ROLLBACK & !rollback.mark & !rollbackFailed & within(victim, epoch.start, writePointer) then
       if readAddress.valid then
         firstUnread := following(readAddress.pointer);
       else
         firstUnread := rollback.start;
       endif;
-      if unread(victim, firstUnread, writePointer) then
-        assert edge <= LAST_BEAT "unread entry overwritten in the replay";
-        cover true "rollback failed by an overflow in the restore";
-        failedNow := true;
-      endif;
+      assert edge <= LAST_BEAT | !unread(victim, firstUnread, writePointer) "unread entry overwritten in the replay";
+      cover edge <= LAST_BEAT "rollback failed by an overflow in the restore";
+      cover edge > LAST_BEAT "rollback failed by an overflow in the replay";
+      failedNow := true;
     endif;
 
     nextLogWrite.pointer := writePointer;
@@ -425,6 +426,7 @@ begin
       cycle := 1;
       rollback := epoch;
       rollbackFailed := false;
+      restoreError := false;
       replayDue := false;
       nextSelect := HOLD;
       issuing := false;
@@ -440,6 +442,7 @@ begin
     if cycle < LAST_BEAT + 1 then cycle := cycle + 1; endif;
     if failedNow then
       rollbackFailed := true;
+      restoreError := true;
       accSynced := false;
       issuing := false;
       nextReadAddress.valid := false;
@@ -461,7 +464,8 @@ begin
       nextMacroOut.valid := false;
       nextReadData.valid := false;
     endif;
-    if edge >= LAST_BEAT & nextSelect = LIVE then
+    -- Keep ready low until the error output has been sampled
+    if edge >= LAST_BEAT & (handover | rollback.mark | (rollbackFailed & restoreError & !failedNow)) then
       phase := IDLE;
     endif;
   endif;
@@ -494,6 +498,7 @@ begin
   upsetReg := false;
   ready := true;
   phase := IDLE;
+  restoreError := false;
   select := LIVE;
   committed := false;
   accSynced := false;
