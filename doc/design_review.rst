@@ -1,0 +1,160 @@
+Design review
+=============
+
+Elgafar-CRE keeps the accelerator's state as a checkpoint in one of two
+epochs, logs every front-end sample since that checkpoint, and after an upset
+restores the committed epoch and replays the log. The plan was reviewed
+before design work by working concrete cases through it, and every fault
+found was fixed in the plan and in the Elgafar-CRE interface.
+
+The first review produced R1 to R11, and a second review of the revised plan
+produced S1 to S6. For each row the table gives the test or run that must
+cover it. The testbench runs are named by their ``test`` value, and the
+protocol models by their file in ``model/murphi``.
+
+.. list-table::
+   :header-rows: 1
+   :widths: 5 35 8 32 20
+
+   * - id
+     - failing case
+     - severity
+     - fix or reason for none
+     - covered by
+   * - R1
+     - With one 256-entry ring per epoch, the committed ring overflows before
+       the next commit at one sample in four (266 to 268 entries needed), and
+       samples are lost during the rollback's own replay.
+     - high
+     - One circular log of 512 entries, each sample written once, with a
+       start pointer per epoch. A rollback replays in full while
+       ``(P + D + R) / 3 <= 512`` (interface, section Rates).
+     - ``log_pipeline.m``, ``test=log``, ``test=workload``
+   * - R2
+     - Three bad bits in a store word reach the accelerator as good data, and
+       a CRC mismatch is known only after the segment, with no error output.
+       The same holds for a two-bit log error.
+     - high
+     - ``acc_restore_error`` and ``acc_sample_error``. Either one fails the
+       rollback and stops the replay, and a scrubber find marks the epoch
+       not restorable.
+     - ``test=errors``, ``tests/unit``
+   * - R3
+     - An upset during verify (final revision) leaves the new epoch neither
+       committed nor discarded.
+     - medium
+     - Every upset from the snapshot point up to the commit edge discards
+       the new epoch.
+     - ``sequencer.m`` (final revision), ``test=upset`` on the final revision
+   * - R4
+     - One upset in the core reset synchronizer clears all three sequencer
+       copies, and the committed epoch is lost without a report.
+     - medium
+     - Three reset synchronizers, one per copy, placed apart, and the rest
+       of the core takes their majority.
+     - ``test=reset_core`` and the floorplan check (20 um separation). A
+       simulation inside the design that forces one synchronizer is still
+       needed, because the testbench cannot reach it.
+   * - R5
+     - A ring reset or a core reset in the middle of a control transfer
+       writes a cleared value or repeats or loses the write.
+     - medium
+     - Holding register without reset, loaded only while request and
+       acknowledge are low, and the core reloads the whole control image
+       after its reset.
+     - ``test=reset_core``, ``test=reset_ring``, ``test=reset_random``,
+       ``test=ring``
+   * - R6
+     - A sample in the two pipeline stages at the snapshot goes only to the
+       old epoch's log, so a restore of the new epoch replays from the wrong
+       sample.
+     - high
+     - The snapshot point is defined at ``acc_sample_*`` and the log is
+       written from the delivered stream (interface, section Checkpoint
+       capture).
+     - ``log_pipeline.m``, ``test=upset``
+   * - R7
+     - With one decoder, lane 1 of the first beat is one stage late, so the
+       first restore word comes 9 cycles after the upset.
+     - medium
+     - With one decoder the lane 1 corrected word is registered directly in
+       the output register.
+     - ``test=upset`` (``upset_to_restore_cycles`` with
+       ``RESTORE_DECODERS`` 1 and 2)
+   * - R8
+     - A sample that arrives just before the last restore beat is not yet in
+       the log macro when the replay reads it, which gives a replay gap of 2.
+     - low
+     - Bypass from the log write register into the replay path while the
+       replay pointer meets the write pointer.
+     - ``log_pipeline.m``, ``test=upset`` (a sample in each of the last five
+       restore cycles)
+   * - R9
+     - After reset no epoch is committed, so an accelerator that checkpoints
+       only on request never provides the first epoch.
+     - low
+     - ``acc_ckpt_request`` is 1 while no epoch is committed.
+     - ``test=reset_core``, ``test=smoke``
+   * - R10
+     - Rotated log macros have horizontal supply pins parallel to the Metal5
+       straps, so four macros are not connected to the grid.
+     - medium
+     - No macro is rotated, and Metal5 straps cross both supply zones of
+       every macro.
+     - floorplan check (orientation), ``signoff grid``, ``signoff ir``
+   * - R11
+     - The plan took the SRAM address-pin hold time for all inputs, while the
+       data pins need up to 1.22 ns at the slow corner.
+     - low
+     - Hold budget of 1.0 ns slow and 0.4 ns fast at the data pins, with the
+       slew capped at macro inputs.
+     - ``signoff slack`` (hold at both corners)
+   * - S1
+     - A CRC error in the last segment is known only with or after the last
+       restore beat, so an error held only to the end of the restore is
+       missed.
+     - high
+     - ``acc_restore_error`` is held until the next rollback or a core reset,
+       and the accelerator must act on it during the replay.
+     - ``sequencer.m``, ``test=errors`` (CRC fault in the last segment)
+   * - S2
+     - A full log drops or overwrites samples without a report.
+     - high
+     - The oldest entry is overwritten and the committed epoch marked not
+       replayable. A checkpoint in progress is marked only when its own
+       first sample is overwritten, and the mark is kept through its commit.
+     - ``log_pipeline.m``, ``test=log``
+   * - S3
+     - The accelerator cannot tell that a restore restarted, and an upset
+       held high restarts the rollback forever.
+     - medium
+     - ``acc_rollback`` pulses at ``U + 2`` for every start, older beats are
+       suppressed, and only a rising edge starts a rollback.
+     - ``sequencer.m``, ``test=upset``
+   * - S4
+     - Synthesis can merge the voters and next-state logic of the three
+       sequencer copies into one gate that feeds all three.
+     - medium
+     - Each copy keeps its own hierarchy and logic through synthesis and
+       layout, and a netlist check finds any gate that drives more than one
+       copy.
+     - floorplan check (20 um separation). The netlist check is still to be
+       written.
+   * - S5
+     - Without a minimum reset length, a short core reset can complete a
+       handshake that never happened.
+     - medium
+     - Both resets are held for at least 160 ns, and the core sends no
+       request until its acknowledge synchronizer has refilled.
+     - ``test=reset_core``, ``test=reset_ring``, ``test=reset_random``
+   * - S6
+     - The time tag's count, alignment and mismatch rule are undefined.
+     - low
+     - The tag counts samples, is loaded from the first ``fe_tag`` after
+       reset, and a mismatch is flagged, counted and realigned. Samples are
+       logged and delivered with their own ``fe_tag``.
+     - ``test=tag``, ``tests/unit``
+
+The protocol models also found cases in the interface rules themselves. They
+are listed with their decisions in the models' README (section Design
+decisions the models rely on).
