@@ -196,7 +196,9 @@ both 1. The accelerator may leave gaps in ``acc_cap_valid``.
 control image since the last core reset, and has capture enabled
 (``CONTROL.capture_enable``). Once the first beat is accepted, ready stays 1
 until beat 255 is accepted, so the engine never back-pressures a checkpoint.
-Ready is 0 during a restore and a replay.
+Ready is 0 during a restore and a replay, and after a rollback it is not 1
+before ``L + 3`` (``L`` the edge of the last restore beat), when the last
+segment's CRC check is done.
 
 The edge that accepts beat 0 is the snapshot point, edge ``S``. The checkpoint
 holds exactly the samples that the accelerator took on ``acc_sample_*`` at
@@ -333,8 +335,9 @@ logged since the committed epoch's snapshot point. With a committed epoch and
 a full log, the next sample overwrites the oldest entry and marks the
 committed epoch not replayable (``STATUS.log_overflow``). A checkpoint in
 progress is marked the same way only if the overwritten entry is its own
-first sample, and the mark is carried through its commit. With no committed
-epoch, the log is written without a fill limit. An overflow while a
+first sample, with or without a committed epoch, and the mark is carried
+through its commit. With no committed epoch and no such mark, a full log
+simply overwrites its oldest entry. An overflow while a
 rollback from the committed epoch is in progress fails it:
 ``acc_restore_error`` rises within two cycles and the replay stops.
 
