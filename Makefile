@@ -26,8 +26,7 @@ early: $(PLACED_DEF)
 
 # Placed design against the floorplan and scan targets
 floorplan-check: $(PLACED_DEF)
-	openroad -no_init -no_splash -exit -threads $(THREADS) flow/checks/floorplan_check.tcl \
-	    -def $(PLACED_DEF) -config flow/config.mk
+	DEF=$(PLACED_DEF) openroad -no_init -no_splash -exit -threads $(THREADS) flow/checks/floorplan_check.tcl
 
 bench:
 	tb/run.sh

@@ -126,3 +126,37 @@ set_false_path -hold -from [get_ports rst_n]
 set_max_delay -ignore_clock_latency 7.5 -from [get_ports ring_rst_n]
 # Asynchronous ring reset: its release is synchronized, no hold check
 set_false_path -hold -from [get_ports ring_rst_n]
+
+# Crossings between clk and ring_clk
+# Only the four-phase handshake crosses. Each request or acknowledge enters a
+# two-flop synchronizer, and each holding register is read only while the
+# handshake holds it still. Every crossing is bounded to one core period, so
+# that it settles well inside the synchronizer's two cycles.
+set ring_request [get_cells {u_ring_cdc.control_request$* u_ring_cdc.status_acknowledge$*}]
+set core_request_sync [get_cells {u_ring_cdc.u_control_request_sync.first_stage* u_ring_cdc.u_status_acknowledge_sync.first_stage*}]
+set core_request [get_cells {u_ring_cdc.control_acknowledge$* u_ring_cdc.status_request$*}]
+set ring_request_sync [get_cells {u_ring_cdc.u_control_acknowledge_sync.first_stage* u_ring_cdc.u_status_request_sync.first_stage*}]
+
+# Handshake ring to core: request and status acknowledge into their synchronizers
+set_max_delay -ignore_clock_latency 7.5 -from $ring_request -to $core_request_sync
+# Handshake ring to core: synchronized, no hold relation between the clocks
+set_false_path -hold -from $ring_request -to $core_request_sync
+# Handshake core to ring: acknowledge and status request into their synchronizers
+set_max_delay -ignore_clock_latency 7.5 -from $core_request -to $ring_request_sync
+# Handshake core to ring: synchronized, no hold relation between the clocks
+set_false_path -hold -from $core_request -to $ring_request_sync
+
+# Control image holding register, read by the core only while it is held
+set_max_delay -ignore_clock_latency 7.5 -from [get_cells u_ring_cdc.control_holding*] -to [get_clocks clk]
+# Control image holding register: stable while the core reads it, no hold check
+set_false_path -hold -from [get_cells u_ring_cdc.control_holding*] -to [get_clocks clk]
+# Status snapshot holding register, read by the ring only while it is held
+set_max_delay -ignore_clock_latency 7.5 -from [get_cells u_ring_cdc.status_holding*] -to [get_clocks ring_clk]
+# Status snapshot holding register: stable while the ring reads it, no hold check
+set_false_path -hold -from [get_cells u_ring_cdc.status_holding*] -to [get_clocks ring_clk]
+
+# Core ready flag, the asynchronous clear of a ring reset synchronizer and its
+# test-mode bypass
+set_max_delay -ignore_clock_latency 7.5 -from [get_cells u_ring_cdc.core_ready$*] -to [get_clocks ring_clk]
+# Core ready flag: released through two ring_clk flops, no hold check
+set_false_path -hold -from [get_cells u_ring_cdc.core_ready$*] -to [get_clocks ring_clk]

@@ -65,3 +65,6 @@ foreach inst [$block getInsts] {
         }
     }
 }
+
+# Fence the three sequencer copies apart
+source [file join [file dirname [info script]] fences.tcl]

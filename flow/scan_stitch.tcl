@@ -177,3 +177,6 @@ for {set chain 0} {$chain < $core_chains} {incr chain} {
     set first [expr {$last + 1}]
 }
 stitch $block 7 [follow_stages [serpentine [dict get $by_clock ring_clk] $band_height] $next_stage]
+
+# Connect the supplies of the new buffers
+global_connect

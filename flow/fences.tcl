@@ -1,0 +1,45 @@
+# Sequencer copy fences
+
+source [file join [file dirname [info script]] geometry.tcl]
+
+# Fence each sequencer copy in the control region, 40 um apart
+# The copies hold the state, pointers and reset synchronizers in triplicate.
+# Their corresponding flops must sit at least 20 um apart, so that one
+# particle strike cannot upset two of them, and the placer would otherwise
+# pull them together around their shared voters.
+set block [ord::get_db_block]
+set micron $geometry::micron
+set copy_area {0 0.0 1 0.0 2 0.0}
+set members {0 {} 1 {} 2 {}}
+foreach inst [$block getInsts] {
+    if {[regexp {^u_seq\.u_copy([012])\.} [$inst getName] -> copy]} {
+        set master [$inst getMaster]
+        dict set copy_area $copy [expr {[dict get $copy_area $copy] + [$master getWidth] * double([$master getHeight]) / ($micron * $micron)}]
+        dict lappend members $copy $inst
+    }
+}
+if {[llength [dict get $members 0]] == 0} {
+    error "fences: no cells of u_seq.u_copy0 found"
+}
+
+# Size each fence for half density, no taller than the control region
+set gap 40.0
+set height [expr {min($geometry::core_top - $geometry::control_y - 10.0, 150.0)}]
+set width [expr {max([tcl::mathfunc::max {*}[dict values $copy_area]] / 0.5 / $height, 30.0)}]
+set top [expr {$geometry::core_top - 5.0}]
+set right [expr {$geometry::core_right - 20.0}]
+foreach copy {2 1 0} {
+    set x1 [expr {$right - $width}]
+    set y1 [expr {$top - $height}]
+    set region [odb::dbRegion_create $block "seq_copy$copy"]
+    $region setRegionType INCLUSIVE
+    odb::dbBox_create $region [expr {int($x1 * $micron)}] [expr {int($y1 * $micron)}] \
+        [expr {int($right * $micron)}] [expr {int($top * $micron)}]
+    set group [odb::dbGroup_create $region "seq_copy$copy"]
+    foreach inst [dict get $members $copy] {
+        $group addInst $inst
+    }
+    puts [format "fences: u_seq.u_copy%d, %d cells, %.0f um2, in %.1f %.1f %.1f %.1f" $copy \
+        [llength [dict get $members $copy]] [dict get $copy_area $copy] $x1 $y1 $right $top]
+    set right [expr {$x1 - $gap}]
+}
