@@ -1,0 +1,17 @@
+// Clock gate
+
+module cre_clock_gate (
+    input  wire clk,
+    input  wire enable,
+    input  wire test_mode,
+    output wire gated_clk
+);
+
+    sg13g2_slgcp_1 u_cell (
+        .GCLK (gated_clk),
+        .GATE (enable),
+        .CLK  (clk),
+        .SCE  (test_mode)
+    );
+
+endmodule
