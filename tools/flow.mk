@@ -34,7 +34,7 @@ MACRO_LIBS = $(foreach m,1P_256x64 1P_256x16 1P_64x64 2P_256x32 2P_256x16,$(PDK_
 FLOORPLAN_INPUTS = flow/config.mk flow/geometry.tcl flow/pins.tcl flow/tracks.tcl \
     flow/fastroute.tcl flow/floorplan.tcl flow/macro_place.tcl flow/rows.tcl flow/pdn.tcl \
     tools/flow.mk
-PLACE_INPUTS = flow/scan_stitch.tcl flow/report_place.tcl tools/views.tcl
+PLACE_INPUTS = flow/scan_stitch.tcl flow/place_repair.tcl flow/report_place.tcl tools/views.tcl
 
 ORFS = $(MAKE) --no-print-directory -f $(FLOW_HOME)/Makefile \
     DESIGN_CONFIG=$(CURDIR)/flow/config.mk WORK_HOME=$(ORFS_WORK) FLOW_VARIANT=$(REV) \
@@ -82,7 +82,7 @@ $(STAMPS)/place.sum: $(ORFS_RESULTS)/2_floorplan.odb FORCE
 
 $(PLACED_DEF): $(STAMPS)/place.sum
 	rm -f $(ORFS_RESULTS)/3_* $(ORFS_LOGS)/3_* $(ORFS_REPORTS)/3_*
-	$(ORFS) place place_repair_timing || { rm -f $(ORFS_RESULTS)/3_6_place_repair_timing.odb; exit 1; }
+	$(ORFS) place || { rm -f $(ORFS_RESULTS)/3_place.odb; exit 1; }
 	cd $(ORFS_RESULTS) && $(LAYPNR) -exit -threads $(THREADS) $(CURDIR)/tools/views.tcl > $(ORFS_LOGS)/3_7_views.log 2>&1 \
 	    || { tail -20 $(ORFS_LOGS)/3_7_views.log; exit 1; }
 	@cat $(ORFS_REPORTS)/3_place_summary.txt
@@ -98,7 +98,7 @@ $(BUILD)/eqcheck/$(REV)/pass: $(PLACED_DEF) $(STAMPS)/synth.sum
 	    > $(EQCHECK_DIR)/ref.log 2>&1 || { tail -20 $(EQCHECK_DIR)/ref.log; exit 1; }
 	cp $(ORFS_RESULTS)/3_place_eq.v $(EQCHECK_DIR)/in/net.v
 	cp -r $(SYNTH_DIR)/stages $(EQCHECK_DIR)/in/stages
-	sed -e 's|@CELL_LIB@|$(CELL_LIB)|' -e 's|@SECONDS@|$(EQCHECK_SECONDS)|' -e 's|@THREADS@|$(THREADS)|' \
+	sed -e "s|@LIBS@|$(foreach lib,$(CELL_LIB) $(MACRO_LIBS),'$(lib)',)|; s|,]|]|" -e 's|@SECONDS@|$(EQCHECK_SECONDS)|' -e 's|@THREADS@|$(THREADS)|' \
 	    tools/eqcheck.yaml > $(EQCHECK_DIR)/job.yaml
 	cd $(EQCHECK_DIR) && $(EQCHECK) --config job.yaml > eqcheck.log 2>&1; status=$$?; \
 	    tail -15 eqcheck.log; \

@@ -1,7 +1,7 @@
 # Placed views for sign-off, equivalence and the reports
 
 set flow_dir [file normalize [file join [file dirname [info script]] .. flow]]
-read_db 3_6_place_repair_timing.odb
+read_db 3_place.odb
 
 # Write the placed DEF and netlist
 write_def 3_place.def
