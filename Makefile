@@ -24,9 +24,11 @@ eqcheck: $(BUILD)/eqcheck/$(REV)/pass
 early: $(PLACED_DEF)
 	signoff run signoff/elgafar_cre.toml --early $(patsubst $(CURDIR)/%,%,$(PLACED_DEF))
 
-# Placed design against the floorplan and scan targets
+# Placed design against the floorplan and scan targets, and the sequencer
+# copies kept apart in the netlist
 floorplan-check: $(PLACED_DEF)
 	DEF=$(PLACED_DEF) openroad -no_init -no_splash -exit -threads $(THREADS) flow/checks/floorplan_check.tcl
+	python3 flow/checks/seq_copies.py $(PLACED_NETLIST)
 
 bench:
 	tb/run.sh

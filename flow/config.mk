@@ -28,12 +28,15 @@ export CORNERS = slow fast
 # Floorplan
 # The outline is derived in the plan, section Floorplan. Both edges are
 # whole multiples of the site (0.48 um) and the row (3.78 um).
-export DIE_AREA = 0 0 1830.24 1398.60
-export CORE_AREA = 10.08 11.34 1820.16 1387.26
+export DIE_AREA = 0 0 1605.60 1236.06
+export CORE_AREA = 10.08 11.34 1595.52 1224.72
 export FOOTPRINT_TCL = $(FLOW_DIR)/pins.tcl
 export LOAD_ADDITIONAL_FILES = 0
 export MAKE_TRACKS = $(FLOW_DIR)/tracks.tcl
 export FASTROUTE_TCL = $(FLOW_DIR)/fastroute.tcl
+
+# Let tied pins share their tie cells by place, up to the fanout limit
+export SKIP_REPAIR_TIE_FANOUT = 1
 export POST_FLOORPLAN_TCL = $(FLOW_DIR)/floorplan.tcl
 export MACRO_PLACEMENT_TCL = $(FLOW_DIR)/macro_place.tcl
 export TAPCELL_TCL = $(FLOW_DIR)/rows.tcl
@@ -50,6 +53,7 @@ export PLACE_DENSITY = 0.62
 export GPL_TIMING_DRIVEN = 1
 export GPL_ROUTABILITY_DRIVEN = 1
 export POST_GLOBAL_PLACE_TCL = $(FLOW_DIR)/scan_stitch.tcl
+export POST_DETAIL_PLACE_TCL = $(FLOW_DIR)/place_repair.tcl
 export TNS_END_PERCENT = 100
 
 # Repair and clock tree

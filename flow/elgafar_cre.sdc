@@ -105,13 +105,16 @@ set_output_delay {*}$ring_outside -min 0.0 [get_ports {scan_out[7]}]
 
 # Scan and test controls
 # Both are static in each mode, where sign-off holds them by case analysis.
-# The flow leaves them free and bounds them to one core period, which gives
-# scan_en its buffer tree and keeps test_mode off the clk/ring_clk relation.
+# The flow leaves them free and times them against clk with the scan budget,
+# which gives scan_en its buffer tree and the shift paths their hold repair.
+set test_controls [get_ports {scan_en test_mode}]
+set_input_delay {*}$core_outside -max $scan_budget $test_controls
+set_input_delay {*}$core_outside -min 0.0 $test_controls
 if {!$held_by_case} {
-    # Static control: bounded, no hold check, launched by no clock
-    set_max_delay -ignore_clock_latency 7.5 -from [get_ports {scan_en test_mode}]
-    # Static control: no hold check against either clock
-    set_false_path -hold -from [get_ports {scan_en test_mode}]
+    # Static controls into ring_clk flops: bounded to one core period
+    set_max_delay -ignore_clock_latency 7.5 -from $test_controls -to [get_clocks ring_clk]
+    # Static controls into ring_clk flops: no hold relation between the clocks
+    set_false_path -hold -from $test_controls -to [get_clocks ring_clk]
 }
 
 # Asynchronous resets
@@ -132,10 +135,10 @@ set_false_path -hold -from [get_ports ring_rst_n]
 # two-flop synchronizer, and each holding register is read only while the
 # handshake holds it still. Every crossing is bounded to one core period, so
 # that it settles well inside the synchronizer's two cycles.
-set ring_request [get_cells {u_ring_cdc.control_request$* u_ring_cdc.status_acknowledge$*}]
-set core_request_sync [get_cells {u_ring_cdc.u_control_request_sync.first_stage* u_ring_cdc.u_status_acknowledge_sync.first_stage*}]
-set core_request [get_cells {u_ring_cdc.control_acknowledge$* u_ring_cdc.status_request$*}]
-set ring_request_sync [get_cells {u_ring_cdc.u_control_acknowledge_sync.first_stage* u_ring_cdc.u_status_request_sync.first_stage*}]
+set ring_request [get_cells {u_cdc.control_request$* u_cdc.status_acknowledge$*}]
+set core_request_sync [get_cells {u_cdc.u_control_request_sync.first_stage* u_cdc.u_status_acknowledge_sync.first_stage*}]
+set core_request [get_cells {u_cdc.control_acknowledge$* u_cdc.status_request$*}]
+set ring_request_sync [get_cells {u_cdc.u_control_acknowledge_sync.first_stage* u_cdc.u_status_request_sync.first_stage*}]
 
 # Handshake ring to core: request and status acknowledge into their synchronizers
 set_max_delay -ignore_clock_latency 7.5 -from $ring_request -to $core_request_sync
@@ -147,16 +150,16 @@ set_max_delay -ignore_clock_latency 7.5 -from $core_request -to $ring_request_sy
 set_false_path -hold -from $core_request -to $ring_request_sync
 
 # Control image holding register, read by the core only while it is held
-set_max_delay -ignore_clock_latency 7.5 -from [get_cells u_ring_cdc.control_holding*] -to [get_clocks clk]
+set_max_delay -ignore_clock_latency 7.5 -from [get_cells u_cdc.control_holding*] -to [get_clocks clk]
 # Control image holding register: stable while the core reads it, no hold check
-set_false_path -hold -from [get_cells u_ring_cdc.control_holding*] -to [get_clocks clk]
+set_false_path -hold -from [get_cells u_cdc.control_holding*] -to [get_clocks clk]
 # Status snapshot holding register, read by the ring only while it is held
-set_max_delay -ignore_clock_latency 7.5 -from [get_cells u_ring_cdc.status_holding*] -to [get_clocks ring_clk]
+set_max_delay -ignore_clock_latency 7.5 -from [get_cells u_cdc.status_holding*] -to [get_clocks ring_clk]
 # Status snapshot holding register: stable while the ring reads it, no hold check
-set_false_path -hold -from [get_cells u_ring_cdc.status_holding*] -to [get_clocks ring_clk]
+set_false_path -hold -from [get_cells u_cdc.status_holding*] -to [get_clocks ring_clk]
 
 # Core ready flag, the asynchronous clear of a ring reset synchronizer and its
 # test-mode bypass
-set_max_delay -ignore_clock_latency 7.5 -from [get_cells u_ring_cdc.core_ready$*] -to [get_clocks ring_clk]
+set_max_delay -ignore_clock_latency 7.5 -from [get_cells u_cdc.core_ready$*] -to [get_clocks ring_clk]
 # Core ready flag: released through two ring_clk flops, no hold check
-set_false_path -hold -from [get_cells u_ring_cdc.core_ready$*] -to [get_clocks ring_clk]
+set_false_path -hold -from [get_cells u_cdc.core_ready$*] -to [get_clocks ring_clk]

@@ -22,24 +22,25 @@ if {[llength [dict get $members 0]] == 0} {
     error "fences: no cells of u_seq.u_copy0 found"
 }
 
-# Size each fence for half density, no taller than the control region
+# Size each fence for half density, side by side in the east part of band 1
+# There the copies sit below the upset pins and beside the log tag macros.
 set gap 40.0
-set height [expr {min($geometry::core_top - $geometry::control_y - 10.0, 150.0)}]
+set bottom [expr {$geometry::lane1_low + 5.0}]
+set top [expr {$geometry::lane1_high - 5.0}]
+set height [expr {$top - $bottom}]
 set width [expr {max([tcl::mathfunc::max {*}[dict values $copy_area]] / 0.5 / $height, 30.0)}]
-set top [expr {$geometry::core_top - 5.0}]
-set right [expr {$geometry::core_right - 20.0}]
+set right [expr {$geometry::core_right - 10.0}]
 foreach copy {2 1 0} {
     set x1 [expr {$right - $width}]
-    set y1 [expr {$top - $height}]
     set region [odb::dbRegion_create $block "seq_copy$copy"]
     $region setRegionType INCLUSIVE
-    odb::dbBox_create $region [expr {int($x1 * $micron)}] [expr {int($y1 * $micron)}] \
+    odb::dbBox_create $region [expr {int($x1 * $micron)}] [expr {int($bottom * $micron)}] \
         [expr {int($right * $micron)}] [expr {int($top * $micron)}]
     set group [odb::dbGroup_create $region "seq_copy$copy"]
     foreach inst [dict get $members $copy] {
         $group addInst $inst
     }
     puts [format "fences: u_seq.u_copy%d, %d cells, %.0f um2, in %.1f %.1f %.1f %.1f" $copy \
-        [llength [dict get $members $copy]] [dict get $copy_area $copy] $x1 $y1 $right $top]
+        [llength [dict get $members $copy]] [dict get $copy_area $copy] $x1 $bottom $right $top]
     set right [expr {$x1 - $gap}]
 }

@@ -52,6 +52,11 @@ foreach inst [$block getInsts] {
 }
 puts "scan: $swapped flops swapped for scan flops"
 
+# Read the constraints again
+# The exceptions named the replaced flops and went with them. The scan flops
+# carry the same names, so the same file finds them again.
+read_sdc $::env(ELGAFAR_SDC)
+
 # Check that no plain flop is left and every scan flop is wired
 foreach inst [$block getInsts] {
     if {[string match sg13g2_df* [[$inst getMaster] getName]]} {

@@ -1,8 +1,10 @@
 # Floorplan geometry
 
 # Derive the regions from the outline and the macro sizes
-# The pin, macro and grid scripts read these numbers, so the floorplan
-# follows the outline in the flow settings. All values are in um.
+# The pin, macro and fence scripts read these numbers, so the floorplan
+# follows the outline in the flow settings. All values are in um. Each macro
+# row is placed by its pin edge, which faces a logic band, and the bands
+# take the height that the rows leave.
 namespace eval geometry {
     variable block [ord::get_db_block]
     variable micron [expr {double([$block getDbUnitsPerMicron])}]
@@ -16,6 +18,8 @@ namespace eval geometry {
     variable core_top [expr {[$core yMax] / $micron}]
     variable keepout_width [expr {[$die xMax] / 4 / $micron}]
     variable keepout_height [expr {[$die yMax] / 4 / $micron}]
+    variable site_width 0.48
+    variable row_height 3.78
 
     proc master_size {name} {
         set master [[ord::get_db] findMaster $name]
@@ -23,28 +27,7 @@ namespace eval geometry {
         return [list [expr {[$master getWidth] / $scale}] [expr {[$master getHeight] / $scale}]]
     }
 
-    # Macro sizes
-    variable store_data_width
-    variable store_height
-    variable store_check_width
-    variable index_width
-    variable index_height
-    variable sample_width
-    variable log_height
-    variable tag_width
-    lassign [master_size RM_IHPSG13_1P_256x64_c2_bm_bist] store_data_width store_height
-    lassign [master_size RM_IHPSG13_1P_256x16_c2_bm_bist] store_check_width
-    lassign [master_size RM_IHPSG13_1P_64x64_c2_bm_bist] index_width index_height
-    lassign [master_size RM_IHPSG13_2P_256x32_c2_bm_bist] sample_width log_height
-    lassign [master_size RM_IHPSG13_2P_256x16_c2_bm_bist] tag_width
-
-    # Spacing between macros
-    variable back_gap 20.0
-    variable end_gap 40.0
-    variable keepout_gap 5.0
-    variable row_height 3.78
-
-    # Snap a height to the rows of the core, up or down
+    # Snap to the rows and sites of the core
     proc row_up {y} {
         set rows [expr {ceil(($y - $geometry::core_bottom) / $geometry::row_height - 1e-6)}]
         return [expr {$geometry::core_bottom + $rows * $geometry::row_height}]
@@ -53,39 +36,66 @@ namespace eval geometry {
         set rows [expr {floor(($y - $geometry::core_bottom) / $geometry::row_height + 1e-6)}]
         return [expr {$geometry::core_bottom + $rows * $geometry::row_height}]
     }
+    proc site_up {x} {
+        set sites [expr {ceil(($x - $geometry::core_left) / $geometry::site_width - 1e-6)}]
+        return [expr {$geometry::core_left + $sites * $geometry::site_width}]
+    }
+    proc site_down {x} {
+        set sites [expr {floor(($x - $geometry::core_left) / $geometry::site_width + 1e-6)}]
+        return [expr {$geometry::core_left + $sites * $geometry::site_width}]
+    }
 
-    # West: two store sandwiches above the keep-out, lane 1 at the top edge
-    variable store_bottom [row_up [expr {$keepout_height + $keepout_gap}]]
-    variable lane0_e1_y $store_bottom
-    variable lane0_band_y [expr {$lane0_e1_y + $store_height}]
-    variable lane1_e0_y [row_down [expr {$core_top - $store_height}]]
-    variable store_free [expr {$lane1_e0_y - $store_bottom - 3 * $store_height - $back_gap}]
-    variable lane0_e0_y [row_down [expr {$lane0_band_y + $store_free / 2.0}]]
-    variable lane1_e1_y [row_up [expr {$lane0_e0_y + $store_height + $back_gap}]]
-    variable lane1_band_y [expr {$lane1_e1_y + $store_height}]
-    variable store_band [expr {min($lane0_e0_y - $lane0_band_y, $lane1_e0_y - $lane1_band_y)}]
-    variable store_data_x $core_left
-    variable store_check_x [expr {$core_left + $store_data_width + $end_gap}]
-    variable store_right [expr {$store_check_x + $store_check_width}]
+    # Macro sizes
+    variable data_width
+    variable data_height
+    variable check_width
+    variable check_height
+    variable index_width
+    variable index_height
+    variable sample_width
+    variable log_height
+    variable tag_width
+    lassign [master_size RM_IHPSG13_1P_256x64_c2_bm_bist] data_width data_height
+    lassign [master_size RM_IHPSG13_1P_256x16_c2_bm_bist] check_width check_height
+    lassign [master_size RM_IHPSG13_1P_64x64_c2_bm_bist] index_width index_height
+    lassign [master_size RM_IHPSG13_2P_256x32_c2_bm_bist] sample_width log_height
+    lassign [master_size RM_IHPSG13_2P_256x16_c2_bm_bist] tag_width
 
-    # South: the index sandwich east of the keep-out
-    variable index_x [expr {$keepout_width + $end_gap}]
-    variable index_e1_y $core_bottom
-    variable index_e0_y [row_down [expr {$store_bottom - $back_gap - $index_height}]]
-    variable index_band [expr {$index_e0_y - $index_e1_y - $index_height}]
+    # Spacing between macros
+    variable back_gap 20.0
+    variable end_gap 40.0
+    variable keepout_gap 5.0
 
-    # East: the sample sandwich above the tag sandwich, then the control region
-    variable log_x [expr {$core_right - $sample_width}]
-    variable tag_x [expr {$core_right - $tag_width}]
-    variable control_height 200.0
-    variable tag_e1_y $store_bottom
-    variable tag_band_y [expr {$tag_e1_y + $log_height}]
-    variable sample_e0_y [row_down [expr {$core_top - $control_height - $log_height}]]
-    variable log_free [expr {$sample_e0_y - $tag_e1_y - 3 * $log_height - $back_gap}]
-    variable tag_e0_y [row_down [expr {$tag_band_y + $log_free / 2.0}]]
-    variable sample_e1_y [row_up [expr {$tag_e0_y + $log_height + $back_gap}]]
-    variable sample_band_y [expr {$sample_e1_y + $log_height}]
-    variable log_band [expr {min($tag_e0_y - $tag_band_y, $sample_e0_y - $sample_band_y)}]
-    variable control_y [expr {$sample_e0_y + $log_height}]
-    variable channel [expr {$log_x - $store_right}]
+    # Columns: data at the west edge, log macros flush with the east edge
+    variable data_x $core_left
+    variable check_x [site_up [expr {$data_x + $data_width + $end_gap}]]
+    variable sample_x [site_down [expr {$core_right - $sample_width}]]
+    variable tag_x [site_down [expr {$core_right - $tag_width}]]
+    variable index_x [site_up [expr {$keepout_width + $end_gap}]]
+    variable south_check_x [site_down [expr {$core_right - $check_width}]]
+
+    # Rows above the keep-out, by the pin edge that faces each band
+    # Lane 0 rows hold data and sample macros, lane 1 rows data, check and
+    # tag macros. The taller log macros set each row's height.
+    variable row_height_max [expr {max($data_height, $log_height)}]
+    variable lane0_low [row_up [expr {$keepout_height + $keepout_gap + $row_height_max}]]
+    variable lane1_high [row_down [expr {$core_top - $row_height_max}]]
+    variable band_total [expr {$lane1_high - $lane0_low - 2 * $row_height_max - $back_gap}]
+    variable lane0_high [row_down [expr {$lane0_low + $band_total / 2.0}]]
+    variable lane1_low [row_up [expr {$lane0_high + 2 * $row_height_max + $back_gap}]]
+    variable band0 [expr {$lane0_high - $lane0_low}]
+    variable band1 [expr {$lane1_high - $lane1_low}]
+
+    # South of the lanes, east of the keep-out: index and lane 0 check pairs
+    variable south_top [expr {$lane0_low - $row_height_max - $back_gap}]
+    variable index_e0_y [expr {$south_top - $index_height}]
+    variable south_check_e0_y [expr {$south_top - $check_height}]
+    variable index_band [expr {$index_e0_y - $core_bottom - $index_height}]
+    variable check_band [expr {$south_check_e0_y - $core_bottom - $check_height}]
+
+    # Gaps that the pins pass through
+    variable north_gap_left [expr {$check_x + $check_width}]
+    variable north_gap_right $tag_x
+    variable south_gap_left [expr {$index_x + $index_width}]
+    variable south_gap_right $south_check_x
 }

@@ -286,7 +286,7 @@ if {$top_shapes} {
 
 # Scan chains
 # Follow each chain from scan_in through the SCD pins to scan_out, through
-# any buffers that repair put in.
+# any buffers and inverter pairs that repair put in.
 proc loads_of {net} {
     set found {}
     set pending [list $net]
@@ -303,8 +303,12 @@ proc loads_of {net} {
                 continue
             }
             set inst [$iterm getInst]
-            if {[regexp {^sg13g2_(buf|dlygate)} [[$inst getMaster] getName]]} {
-                lappend pending [[$inst findITerm X] getNet]
+            if {[regexp {^sg13g2_(buf|inv|dlygate)} [[$inst getMaster] getName]]} {
+                foreach output [$inst getITerms] {
+                    if {[$output isOutputSignal] && [$output getNet] ne "NULL"} {
+                        lappend pending [$output getNet]
+                    }
+                }
             } else {
                 lappend found [list [[$iterm getMTerm] getName] $inst]
             }
