@@ -4,3 +4,4 @@ run,commit,stage,wns_ns,tns_ns,hold_ns,overflow,drc,area_um2,utilization_pct,cel
 002-scan-swap,a77c937,place,-1.417,-177.36,0.064,,,465488,51.4,27369,crossing bounds dropped by the scan swap
 002-scan-swap,a77c937,place,0.508,0.00,0.079,,,464945,51.3,27260,constraints read again after the swap
 003-placement,a77c937,place,0.562,0.00,-0.667,,,448520,49.5,25944,shared tie cells; setup repair only before the tree
+004-ci-flow,859fe35,place,0.310,0.00,-0.666,,,450456,49.7,26084,RTL working tree after 766e27b; clean rebuild; equivalent; early passes with the scan_shift port entries
