@@ -46,6 +46,31 @@ modes = ["scan_shift"]
 input_ns = [0.0, 10.0]
 output_ns = [0.0, 10.0]
 
+# Scan ports in functional and capture modes: a quarter of the core period
+[[timing.port]]
+name = ["scan_in*", "scan_out*"]
+modes = ["func", "scan_capture"]
+input_ns = [0.0, 1.875]
+output_ns = [0.0, 1.875]
+
+# Functional ports during shift keep their functional budgets
+[[timing.port]]
+name = ["acc_*"]
+modes = ["scan_shift"]
+input_ns = [0.0, 3.0]
+output_ns = [0.0, 3.0]
+
+[[timing.port]]
+name = ["fe_*", "upset*"]
+modes = ["scan_shift"]
+input_ns = [0.0, 3.75]
+
+[[timing.port]]
+name = ["ring_in_*", "ring_out_*"]
+modes = ["scan_shift"]
+input_ns = [0.0, 18.0]
+output_ns = [0.0, 18.0]
+
 [[inserted]]
 hold = { scan_en = 0 }
 ports = ["scan_in*", "scan_out*"]
