@@ -6,7 +6,8 @@ REV ?= base
 
 include tools/flow.mk
 
-.PHONY: synth floorplan place eqcheck early floorplan-check bench model ci-flow
+.PHONY: synth floorplan place eqcheck early floorplan-check bench model ci-flow \
+    ci function unit model-test
 
 # Synthesized netlist and its constraints
 synth: $(SYNTH_DIR)/elgafar_cre.v
@@ -42,3 +43,22 @@ ci-flow:
 	$(MAKE) floorplan-check
 	$(MAKE) eqcheck
 	$(MAKE) early
+
+# Codec unit tests against the reference model's vectors
+unit:
+	tests/unit/run.sh
+
+# Reference model self-test
+model-test:
+	python3 model/test_model.py
+
+# Lock, design description and testbench runs of the sign-off
+function:
+	signoff run signoff/elgafar_cre.toml --only lock,design,bench --out $(BUILD)/signoff/ci-function
+
+# Everything CI runs
+ci:
+	$(MAKE) model-test
+	$(MAKE) unit
+	$(MAKE) function
+	$(MAKE) ci-flow
