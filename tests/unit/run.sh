@@ -8,7 +8,7 @@ cd "$root" || exit 1
 
 build=${UNIT_BUILD:-build/unit}
 cases=${UNIT_CASES:-tests/cases}
-benches=${*:-"bch secded crc32"}
+benches=${*:-"bch secded crc32 seq_reset"}
 mkdir -p "$build" || exit 1
 
 # Sources of each bench
@@ -17,6 +17,7 @@ sources() {
         bch)    echo rtl/cre_bch_enc.v rtl/cre_bch_dec.v tests/unit/tb_bch.sv ;;
         secded) echo rtl/cre_secded_enc.v rtl/cre_secded_dec.v tests/unit/tb_secded.sv ;;
         crc32)  echo rtl/cre_crc32.v tests/unit/tb_crc32.sv ;;
+        seq_reset) echo rtl/cre_reset_sync.v rtl/cre_seq_copy.v rtl/cre_seq.v tests/unit/tb_seq_reset.sv ;;
         *)      return 1 ;;
     esac
 }
