@@ -7,7 +7,7 @@ REV ?= base
 include tools/flow.mk
 
 .PHONY: synth floorplan place eqcheck early floorplan-check bench model ci-flow \
-    ci function unit model-test
+    ci function unit model-test sim-checks
 
 # Synthesized netlist and its constraints
 synth: $(SYNTH_DIR)/elgafar_cre.v
@@ -47,6 +47,19 @@ ci-flow:
 # Codec unit tests against the reference model's vectors
 unit:
 	tests/unit/run.sh
+
+# Scan shift through every chain, four-state reset of the RTL and the
+# synthesized netlist, and the sequencer reset voter
+SCAN_NETLIST ?= $(PLACED_NETLIST)
+XPROP_NETLIST ?= $(SYNTH_DIR)/elgafar_cre.v
+
+sim-checks:
+	@status=0; \
+	SCAN_BUILD=$(BUILD)/simchecks/scan tests/scan/run.sh $(SCAN_NETLIST) || status=1; \
+	XPROP_BUILD=$(BUILD)/simchecks/xprop XPROP_NETLIST=$(XPROP_NETLIST) tests/xprop/run.sh || status=1; \
+	UNIT_SIMULATOR=tools/sim.sh UNIT_BUILD=$(BUILD)/simchecks/unit tests/unit/run.sh seq_reset || status=1; \
+	if [ $$status -eq 0 ]; then echo "SIM CHECKS PASS"; else echo "SIM CHECKS FAIL"; fi; \
+	exit $$status
 
 # Reference model self-test
 model-test:
