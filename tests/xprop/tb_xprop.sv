@@ -107,6 +107,8 @@ module tb_xprop;
     string phase = "reset";
     int    samples_checked = 0;
     int    unknown_controls = 0;
+    int    unknown_of [CONTROLS];
+    realtime last_unknown [CONTROLS];
     int    unknown_data = 0;
     int    beats_accepted = 0;
     int    restore_beats = 0;
@@ -124,6 +126,8 @@ module tb_xprop;
             for (int index = 0; index < CONTROLS; index++) begin
                 if ($isunknown(control[index])) begin
                     unknown_controls++;
+                    unknown_of[index]++;
+                    last_unknown[index] = $realtime;
                     if (unknown_controls <= 20)
                         $display("xprop: %s is %b at %0t (%s)", control_name(index),
                                  control[index], $realtime, phase);
@@ -298,6 +302,11 @@ module tb_xprop;
         if (ring_answers < 2) begin
             $display("xprop: the engine answered %0d of 2 ring frames", ring_answers);
             failures++;
+        end
+        for (int index = CONTROLS - 1; index >= 0; index--) begin
+            if (unknown_of[index] != 0)
+                $display("xprop: %s unknown in %0d samples, last at %0t", control_name(index),
+                         unknown_of[index], last_unknown[index]);
         end
         $display("xprop: %0d cycles checked, %0d unknown control samples, %0d unknown data samples",
                  samples_checked, unknown_controls, unknown_data);
