@@ -52,9 +52,9 @@ protocol models by their file in ``model/murphi``.
      - medium
      - Three reset synchronizers, one per copy, placed apart, and the rest
        of the core takes their majority.
-     - ``test=reset_core`` and the floorplan check (20 um separation). A
-       simulation inside the design that forces one synchronizer is still
-       needed, because the testbench cannot reach it.
+     - ``tests/unit`` (``tb_seq_reset``, which resets one copy's
+       synchronizer in every phase), ``test=reset_core`` and the floorplan
+       check (20 um separation)
    * - R5
      - A ring reset or a core reset in the middle of a control transfer
        writes a cleared value or repeats or loses the write.
