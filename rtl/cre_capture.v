@@ -69,23 +69,30 @@ module cre_capture (
 
     assign capture_start  = first;
     assign capture_abort  = wrong_last | (busy & abort_command);
-    assign capture_commit = tail[5];
+    // A wrong last flag cannot come during the tail, as ready is low, so
+    // only the ring command competes with the commit
+    assign capture_commit = tail[5] & ~abort_command;
 
     wire open_next = (open | first) & ~discard & ~finish;
 
-    // Ready stays up from beat 0 to beat 255
-    wire idle_ready = state_idle & ~open & ~(|tail) & ~first;
+    // Ready stays up from beat 0 to beat 255. After a rollback or an abort
+    // it waits for a second idle cycle, which keeps it low until the last
+    // segment's CRC check of a restore is done.
+    reg  idle_before;
+    wire idle_ready = state_idle & idle_before & ~open & ~(|tail) & ~first;
     wire ready_next = ~discard & ~rollback_start &
                       (open_next | (loaded & capture_enable & (capture_commit | idle_ready)));
 
     always @(posedge clk or negedge rst_n) begin
         if (!rst_n) begin
             acc_cap_ready <= 1'b0;
+            idle_before   <= 1'b0;
             open          <= 1'b0;
             beat          <= 8'd0;
             tail          <= 6'd0;
         end else begin
             acc_cap_ready <= ready_next;
+            idle_before   <= state_idle | capture_commit;
             open          <= open_next;
             if (discard | finish)
                 beat <= 8'd0;
@@ -108,25 +115,29 @@ module cre_capture (
             in_valid <= accept & ~discard;
     end
 
-    always @(posedge clk) begin
-        if (accept)
-            in_beat <= beat;
-    end
-
-    // Gate the wide capture registers between beats
+    // Gate the wide capture registers between beats. The input data needs
+    // no enable mux, so the port fans out to the gate alone.
     reg  segment_done;
-    wire gated_clk;
+    wire data_clk;
+    wire crc_clk;
 
-    cre_clock_gate u_gate (
+    cre_clock_gate u_data_gate (
         .clk       (clk),
-        .enable    (accept | in_valid | segment_done),
+        .enable    (accept),
         .test_mode (test_mode),
-        .gated_clk (gated_clk)
+        .gated_clk (data_clk)
     );
 
-    always @(posedge gated_clk) begin
-        if (accept)
-            in_data <= acc_cap_data;
+    cre_clock_gate u_crc_gate (
+        .clk       (clk),
+        .enable    (in_valid | segment_done),
+        .test_mode (test_mode),
+        .gated_clk (crc_clk)
+    );
+
+    always @(posedge data_clk) begin
+        in_data <= acc_cap_data;
+        in_beat <= beat;
     end
 
     // Injection on the matching store word
@@ -184,7 +195,7 @@ module cre_capture (
         .crc_out (crc1_next)
     );
 
-    always @(posedge gated_clk) begin
+    always @(posedge crc_clk) begin
         if (in_valid) begin
             crc0 <= crc0_next;
             crc1 <= crc1_next;
@@ -222,7 +233,7 @@ module cre_capture (
     end
 
     // Keep the lane 1 CRC for the cycle after lane 0
-    always @(posedge gated_clk) begin
+    always @(posedge crc_clk) begin
         if (segment_done)
             lane1_crc <= ~crc1;
     end

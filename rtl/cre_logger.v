@@ -287,8 +287,9 @@ module cre_logger (
         end
     end
 
-    // Sample output registers
-    wire live = sample_valid & ~replay_select & ~replay_active;
+    // Sample output registers. A failed rollback hands over to live
+    // delivery with the sample that is in the input register.
+    wire live = sample_valid & ((~replay_select & ~replay_active) | (replay_active & restore_error));
 
     always @(posedge clk or negedge rst_n) begin
         if (!rst_n) begin

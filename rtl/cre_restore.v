@@ -11,6 +11,7 @@ module cre_restore #(
     input  wire         rollback_start,
     input  wire         epoch,
     input  wire         marked,
+    input  wire         overflow,
 
     // Scrub reads
     input  wire         scrub_read,
@@ -316,7 +317,8 @@ module cre_restore #(
         end
     endgenerate
 
-    // Segment CRC check per lane
+    // Segment CRC check per lane, in the cycle of the segment's last word
+    // so that a fault shows with the last beat
     wire [1:0] mismatch;
 
     genvar l;
@@ -328,10 +330,9 @@ module cre_restore #(
             wire [63:0] data = LANE ? data1 : data0;
             wire [31:0] crc_next;
             reg  [31:0] crc;
-            reg  [2:0]  segment;
             reg  [35:0] expected;
             reg         expected_bad;
-            reg         segment_end;
+            reg         segment_failed;
 
             cre_crc32 u_crc (
                 .crc_in  ((word[4:0] == 5'd0) ? 32'hFFFF_FFFF : crc),
@@ -340,24 +341,30 @@ module cre_restore #(
             );
 
             always @(posedge clk) begin
-                if (restoring[l]) begin
-                    crc     <= crc_next;
-                    segment <= word[7:5];
-                end
+                if (restoring[l])
+                    crc <= crc_next;
                 if (record_valid & (record_lane == LANE)) begin
                     expected     <= record_data[35:0];
                     expected_bad <= record_uncorrectable;
                 end
             end
 
+            // A segment that already showed an uncorrectable word is not
+            // reported again as a CRC fault
+            wire word_failed = restoring[l] & lane_bad[l];
+            wire first_word  = (word[4:0] == 5'd0);
+
             always @(posedge clk or negedge rst_n) begin
                 if (!rst_n)
-                    segment_end <= 1'b0;
-                else
-                    segment_end <= restoring[l] & (word[4:0] == 5'd31);
+                    segment_failed <= 1'b0;
+                else if (restoring[l])
+                    segment_failed <= word_failed | (segment_failed & ~first_word);
             end
 
-            assign mismatch[l] = segment_end & (expected_bad | (expected != {LANE, segment, ~crc}));
+            wire earlier_failure = segment_failed & ~first_word;
+
+            assign mismatch[l] = restoring[l] & (word[4:0] == 5'd31) & ~earlier_failure & ~lane_bad[l] &
+                                 (expected_bad | (expected != {LANE, word[7:5], ~crc_next}));
         end
     endgenerate
 
@@ -365,9 +372,9 @@ module cre_restore #(
     reg marked_epoch;
 
     wire word_fault  = |(restoring & lane_bad);
-    wire crc_fault   = ~kill & (|mismatch);
+    wire crc_fault   = |mismatch;
     wire mark_fault  = restoring[0] & marked_epoch;
-    wire error_next  = ~rollback_start & (acc_restore_error | word_fault | crc_fault | mark_fault);
+    wire error_next  = ~rollback_start & (acc_restore_error | word_fault | crc_fault | mark_fault | overflow);
 
     always @(posedge clk or negedge rst_n) begin
         if (!rst_n) begin
@@ -381,8 +388,9 @@ module cre_restore #(
     end
 
     assign rollback_fail = error_next & ~acc_restore_error;
-    assign fail_store    = word_fault;
-    assign fail_crc      = crc_fault;
+    // An epoch that was marked before the rollback reports only the mark
+    assign fail_store    = word_fault & ~marked_epoch;
+    assign fail_crc      = crc_fault & ~marked_epoch;
 
     // Start the log reads four cycles after the last store read
     reg [3:0] launch;

@@ -70,7 +70,7 @@ module cre_seq_copy (
     wire rollback   = upset_rise & committed_v;
     wire in_capture = (state_v == CAPTURE);
     wire discard    = in_capture & (upset_rise | capture_abort);
-    wire commit     = in_capture & capture_commit & ~upset_rise & ~capture_abort;
+    wire commit     = in_capture & capture_commit & ~upset_rise;
     wire start      = (state_v == IDLE) & capture_start & ~upset_rise & ~capture_abort;
 
     // Next state
@@ -106,11 +106,9 @@ module cre_seq_copy (
     // Log pointers
     wire [8:0] head_next = head_v + {8'd0, log_write};
 
-    wire [8:0] capture_start_next = start ? (head_v - {8'd0, log_written}) :
-                                            (capture_start_v + {8'd0, overwrite_capture});
+    wire [8:0] capture_start_next = start ? (head_v - {8'd0, log_written}) : capture_start_v;
 
-    wire [8:0] committed_start_next = commit ? capture_start_next :
-                                               (committed_start_v + {8'd0, overwrite_committed});
+    wire [8:0] committed_start_next = commit ? capture_start_v : committed_start_v;
 
     wire [8:0] replay_pointer_next = rollback ? committed_start_v :
                                                 (replay_pointer_v + {8'd0, replay_read});

@@ -46,6 +46,8 @@ module elgafar_cre #(
 
     localparam [2:0] IDLE    = 3'd0;
     localparam [2:0] CAPTURE = 3'd1;
+    localparam [2:0] RESTORE = 3'd3;
+    localparam [2:0] REPLAY  = 3'd4;
 
     // Scan chains are stitched in layout
     assign scan_out = 8'd0;
@@ -121,8 +123,9 @@ module elgafar_cre #(
         .capture_begin          (capture_begin)
     );
 
-    wire state_idle = (state == IDLE);
-    wire in_capture = (state == CAPTURE);
+    wire state_idle   = (state == IDLE);
+    wire in_capture   = (state == CAPTURE);
+    wire rolling_back = (state == RESTORE) | (state == REPLAY);
 
     // Ring domain
     wire         ring_reset_n;
@@ -296,6 +299,7 @@ module elgafar_cre #(
         .rollback_start       (rollback_start),
         .epoch                (epoch),
         .marked               (not_restorable | not_replayable),
+        .overflow             (overwrite_committed & rolling_back),
         .scrub_read           (scrub_read),
         .scrub_address        (scrub_address),
         .scrub_grant          (scrub_grant),
