@@ -374,7 +374,13 @@ module cre_restore #(
     wire word_fault  = |(restoring & lane_bad);
     wire crc_fault   = |mismatch;
     wire mark_fault  = restoring[0] & marked_epoch;
-    wire error_next  = ~rollback_start & (acc_restore_error | word_fault | crc_fault | mark_fault | overflow);
+
+    // A marked epoch already fails with beat 0, so an overflow only
+    // fails a rollback of an unmarked one
+    wire overflow_fault = overflow & ~marked_epoch;
+
+    wire error_next = ~rollback_start &
+                      (acc_restore_error | word_fault | crc_fault | mark_fault | overflow_fault);
 
     always @(posedge clk or negedge rst_n) begin
         if (!rst_n) begin
