@@ -7,7 +7,7 @@ REV ?= base
 include tools/flow.mk
 
 .PHONY: synth floorplan place eqcheck early floorplan-check bench model ci-flow \
-    ci function unit model-test sim-checks
+    ci function unit model-test sim-checks cts grt route final gds layout-check signoff
 
 # Synthesized netlist and its constraints
 synth: $(SYNTH_DIR)/elgafar_cre.v
@@ -17,6 +17,21 @@ floorplan: $(ORFS_RESULTS)/2_floorplan.odb
 
 # Placement with scan chains and timing repair, and its DEF
 place: $(PLACED_DEF)
+
+# Clock trees, repair after the tree and detailed placement
+cts: $(ORFS_RESULTS)/4_cts.odb
+
+# Global route, judged for overflow and timing before detailed routing
+grt: $(ORFS_RESULTS)/5_1_grt.odb
+
+# Detailed route and fill cells
+route: $(ORFS_RESULTS)/5_route.odb
+
+# Final database, DEF, netlist and parasitics
+final: $(FINAL_DEF)
+
+# Merged GDS
+gds: $(FINAL_GDS)
 
 # Placed netlist against the RTL
 eqcheck: $(BUILD)/eqcheck/$(REV)/pass
@@ -75,3 +90,34 @@ ci:
 	$(MAKE) unit
 	$(MAKE) function
 	$(MAKE) ci-flow
+
+# Own checks of the final layout: floorplan, scan and sequencer copies,
+# clock trees at the slow and fast corners, and the layers of the GDS
+layout-check: $(FINAL_GDS)
+	@status=0; \
+	DEF=$(FINAL_DEF) FINAL=1 openroad -no_init -no_splash -exit -threads $(THREADS) flow/checks/floorplan_check.tcl || status=1; \
+	python3 flow/checks/seq_copies.py $(ORFS_RESULTS)/6_final.v || status=1; \
+	for corner in slow fast; do \
+	    DEF=$(FINAL_DEF) SPEF=$(ORFS_RESULTS)/6_final.spef CORNER=$$corner \
+	        openroad -no_init -no_splash -exit -threads $(THREADS) flow/checks/clock_check.tcl || status=1; \
+	done; \
+	klayout -b -r flow/checks/gds_layers.py -rd gds=$(FINAL_GDS) -rd top=elgafar_cre || status=1; \
+	if [ $$status -eq 0 ]; then echo "LAYOUT CHECKS PASS"; else echo "LAYOUT CHECKS FAIL"; fi; \
+	exit $$status
+
+# Every level to GDS, the sign-off command, the own layout and simulation
+# checks. Outside CI. Each part runs even when an earlier one fails.
+SIGNOFF_OUT = $(BUILD)/signoff/full
+
+signoff:
+	$(MAKE) gds
+	@status=0; \
+	signoff run signoff/elgafar_cre.toml -D rev=$(REV) --out $(SIGNOFF_OUT) || status=1; \
+	$(MAKE) layout-check || status=1; \
+	if $(MAKE) -n sim-checks > /dev/null 2>&1; then \
+	    $(MAKE) sim-checks || status=1; \
+	else \
+	    echo "signoff: the Makefile has no sim-checks target"; status=1; \
+	fi; \
+	if [ $$status -eq 0 ]; then echo "MAKE SIGNOFF PASS"; else echo "MAKE SIGNOFF FAIL"; fi; \
+	exit $$status

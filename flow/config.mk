@@ -57,12 +57,32 @@ export POST_DETAIL_PLACE_TCL = $(FLOW_DIR)/place_repair.tcl
 export TNS_END_PERCENT = 100
 
 # Repair and clock tree
+# The hold margin covers the SRAM inputs, which need up to 1.0 ns of hold
+# at the slow corner. The SRAM clocks are moved ahead after the tree.
 export HOLD_SLACK_MARGIN = 0.1
 export SETUP_SLACK_MARGIN = 0.0
 export CTS_CLUSTER_SIZE = 8
 export CTS_BUF_DISTANCE = 100
 export SKIP_CTS_REPAIR_TIMING = 1
 export POST_CTS_TCL = $(FLOW_DIR)/post_cts.tcl
+
+# Global route
+# The layer capacities for routing are set before global routing, so that
+# the placer keeps its own. Antennas are repaired once, with a margin.
+# ALLOW_CONGESTION=1 lets a congested route go on to detailed routing, for a
+# layout that is judged by sign-off and not handed off.
+export PRE_GLOBAL_ROUTE_TCL = $(FLOW_DIR)/global_route.tcl
+export POST_GLOBAL_ROUTE_TCL = $(FLOW_DIR)/antennas.tcl
+export SKIP_ANTENNA_REPAIR = 1
+export GLOBAL_ROUTE_ARGS = -congestion_iterations 30 -congestion_report_iter_step 10 -verbose \
+    $(if $(filter 1,$(ALLOW_CONGESTION)),-allow_congestion)
+
+# Detailed route
+# The router cures antennas at the end of its own run, so the flow's loop of
+# repair and rerouting is left out. A route that has not closed in 20
+# iterations does not converge and stops there.
+export SKIP_ANTENNA_REPAIR_POST_DRT = 1
+export DETAILED_ROUTE_END_ITERATION = 20
 
 # Fill without decap, which breaks Metal1 rules before routing
 export FILL_CELLS = sg13g2_fill_1 sg13g2_fill_2

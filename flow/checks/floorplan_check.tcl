@@ -1,12 +1,14 @@
-# Floorplan and scan check of the placed design
+# Floorplan and scan check of the placed or final design
 #
 # DEF=placed.def openroad -no_init -exit flow/checks/floorplan_check.tcl
+# DEF=final.def FINAL=1 openroad -no_init -exit flow/checks/floorplan_check.tcl
 
 set check_dir [file dirname [file normalize [info script]]]
 set flow_dir [file dirname $check_dir]
 set platform_dir $::env(FLOW_HOME)/platforms/ihp-sg13g2
 set sram_dir $::env(PDK_ROOT)/ihp-sg13g2/libs.ref/sg13g2_sram
 set failures 0
+set final [expr {[info exists ::env(FINAL)] && $::env(FINAL)}]
 
 proc fail {message} {
     global failures
@@ -25,6 +27,7 @@ foreach macro {1P_256x64 1P_256x16 1P_64x64 2P_256x32 2P_256x16} {
     read_lef $sram_dir/lef/RM_IHPSG13_${macro}_c2_bm_bist.lef
 }
 read_def $::env(DEF)
+puts "floorplan check: $::env(DEF)[expr {$final ? ", final layout" : ""}]"
 set block [ord::get_db_block]
 set tech [[ord::get_db] getTech]
 set micron [expr {double([$block getDbUnitsPerMicron])}]
@@ -32,6 +35,20 @@ set die [$block getDieArea]
 set core [$block getCoreArea]
 set keepout_x [expr {[$die xMax] / 4}]
 set keepout_y [expr {[$die yMax] / 4}]
+
+# Lower-left corners of the segments and vias of a routed wire
+proc wire_boxes {wire} {
+    set corners {}
+    set decoder [odb::dbWireDecoder]
+    $decoder begin $wire
+    while {[set opcode [$decoder next]] != $odb::dbWireDecoder_END_DECODE} {
+        if {$opcode == $odb::dbWireDecoder_POINT || $opcode == $odb::dbWireDecoder_POINT_EXT \
+                || $opcode == $odb::dbWireDecoder_VIA || $opcode == $odb::dbWireDecoder_TECH_VIA} {
+            lappend corners [$decoder getPoint]
+        }
+    }
+    return $corners
+}
 
 proc overlaps_keepout {box} {
     global keepout_x keepout_y
@@ -82,9 +99,13 @@ foreach obstruction [$block getObstructions] {
         lappend blocked_layers [[$box getTechLayer] getName]
     }
 }
-foreach layer [$tech getLayers] {
-    if {[$layer getType] eq "ROUTING" && [$layer getName] ni $blocked_layers} {
-        fail "keep-out has no routing blockage on [$layer getName]"
+# The final DEF drops the routing blockages, as the block's abstract leaves
+# the keep-out free for the chip, so there the wires themselves are checked.
+if {!$final} {
+    foreach layer [$tech getLayers] {
+        if {[$layer getType] eq "ROUTING" && [$layer getName] ni $blocked_layers} {
+            fail "keep-out has no routing blockage on [$layer getName]"
+        }
     }
 }
 set intruders 0
@@ -114,9 +135,32 @@ foreach net [$block getNets] {
 if {$wire_shapes} {
     fail "$wire_shapes grid shapes lie in the keep-out"
 }
+set routed_nets 0
+if {$final} {
+    foreach net [$block getNets] {
+        set wire [$net getWire]
+        if {$wire eq "NULL"} {
+            continue
+        }
+        incr routed_nets
+        foreach box [wire_boxes $wire] {
+            if {[lindex $box 0] < $keepout_x && [lindex $box 1] < $keepout_y} {
+                incr wire_shapes
+                if {$wire_shapes <= 5} {
+                    fail "net [$net getName] has wire in the keep-out"
+                }
+                break
+            }
+        }
+    }
+    if {$routed_nets == 0} {
+        fail "the final DEF holds no routed net"
+    }
+}
 if {!$intruders && !$wire_shapes} {
-    pass [format "keep-out 0 0 %.2f %.2f um is blocked and free of cells, rows and grid" \
-        [expr {$keepout_x / $micron}] [expr {$keepout_y / $micron}]]
+    pass [format "keep-out 0 0 %.2f %.2f um is %s and free of cells, rows, grid%s" \
+        [expr {$keepout_x / $micron}] [expr {$keepout_y / $micron}] \
+        [expr {$final ? "placement-blocked" : "blocked"}] [expr {$final ? " and the wires of $routed_nets nets" : ""}]]
 }
 
 # Pin sides
@@ -442,10 +486,13 @@ foreach inst [$block getInsts] {
         }
     }
 }
+set reset_sync_flops [llength [lsearch -all -glob [lmap inst [$block getInsts] {$inst getName}] {u_seq.u_copy0.u_reset_sync.*}]]
 if {$pairs == 0} {
     fail "no flops of u_seq.u_copy0 found"
+} elseif {$reset_sync_flops == 0} {
+    fail "no reset synchronizer flops in u_seq.u_copy0"
 } elseif {!$close} {
-    pass "$pairs pairs of sequencer copy flops, each at least 20 um apart"
+    pass "$pairs pairs of sequencer copy flops, each at least 20 um apart, $reset_sync_flops reset synchronizer stages among them"
 }
 
 if {$failures} {
