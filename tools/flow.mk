@@ -104,3 +104,56 @@ $(BUILD)/eqcheck/$(REV)/pass: $(PLACED_DEF) $(STAMPS)/synth.sum
 	    tail -15 eqcheck.log; \
 	    if [ $$status -ne 0 ]; then echo "eqcheck: exit $$status, not proved"; exit 1; fi
 	touch $@
+
+# Clock tree, repair after the tree and detailed placement
+CTS_INPUTS = flow/post_cts.tcl
+
+$(STAMPS)/cts.sum: $(PLACED_DEF) FORCE
+	@flow/stamp.sh $@ $(STAMPS)/place.sum $(CTS_INPUTS)
+
+$(ORFS_RESULTS)/4_cts.odb: $(STAMPS)/cts.sum
+	rm -f $(ORFS_RESULTS)/4_* $(ORFS_LOGS)/4_* $(ORFS_REPORTS)/4_*
+	$(ORFS) cts || { rm -f $@ $(ORFS_RESULTS)/4_1_cts.odb; exit 1; }
+	@grep -h "^worst slack\|^tns\|skew" $(ORFS_LOGS)/4_1_cts.log | tail -8
+
+# Global route with repair and antenna repair
+GRT_INPUTS = flow/global_route.tcl flow/antennas.tcl
+
+$(STAMPS)/grt.sum: $(ORFS_RESULTS)/4_cts.odb FORCE
+	@flow/stamp.sh $@ $(STAMPS)/cts.sum $(GRT_INPUTS)
+
+$(ORFS_RESULTS)/5_1_grt.odb: $(STAMPS)/grt.sum
+	rm -f $(ORFS_RESULTS)/5_* $(ORFS_RESULTS)/route.guide $(ORFS_LOGS)/5_* $(ORFS_REPORTS)/5_*
+	$(ORFS) grt || { rm -f $@; exit 1; }
+	@grep -h "^worst slack\|^tns\|GRT-0096\|overflow" $(ORFS_LOGS)/5_1_grt.log | tail -8
+
+# Detailed route and fill cells
+$(STAMPS)/route.sum: $(ORFS_RESULTS)/5_1_grt.odb FORCE
+	@flow/stamp.sh $@ $(STAMPS)/grt.sum
+
+$(ORFS_RESULTS)/5_route.odb: $(STAMPS)/route.sum
+	rm -f $(ORFS_RESULTS)/5_2_* $(ORFS_RESULTS)/5_3_* $(ORFS_RESULTS)/5_route.* $(ORFS_LOGS)/5_2_* $(ORFS_LOGS)/5_3_*
+	$(ORFS) route || { rm -f $@; exit 1; }
+	@grep -h "DRT-0199\|Number of violations\|violations" $(ORFS_LOGS)/5_2_route.log | tail -3
+
+# Final database, DEF, netlist, parasitics and GDS
+$(STAMPS)/final.sum: $(ORFS_RESULTS)/5_route.odb FORCE
+	@flow/stamp.sh $@ $(STAMPS)/route.sum
+
+FINAL_DEF = $(ORFS_RESULTS)/6_final.def
+FINAL_GDS = $(ORFS_RESULTS)/6_final.gds
+
+# laypnr's extraction refuses a layout with shorts, and the final report
+# stops before its DEF. With ALLOW_CONGESTION=1 the DEF is then written from
+# the final database, without parasitics, so that sign-off can judge it.
+$(FINAL_DEF): $(STAMPS)/final.sum
+	rm -f $(ORFS_RESULTS)/6_* $(ORFS_LOGS)/6_* $(ORFS_REPORTS)/6_*
+	$(ORFS) $(ORFS_LOGS)/6_report.log || { \
+	    if [ "$(ALLOW_CONGESTION)" = 1 ] && [ -f $(ORFS_RESULTS)/6_final.odb ]; then \
+	        echo "final: the report stopped, DEF written from 6_final.odb without parasitics"; \
+	        cd $(ORFS_RESULTS) && $(LAYPNR) -exit -threads $(THREADS) $(CURDIR)/tools/final_def.tcl > $(ORFS_LOGS)/6_final_def.log 2>&1 \
+	            || { tail -20 $(ORFS_LOGS)/6_final_def.log; exit 1; }; \
+	    else rm -f $@; exit 1; fi; }
+
+$(FINAL_GDS): $(FINAL_DEF)
+	$(ORFS) do-gds || { rm -f $@; exit 1; }
