@@ -230,21 +230,20 @@ module cre_logger (
     reg        replay_active;
     reg  [9:0] pending;
 
-    wire pending_zero = (pending == 10'd0);
+    // Source of the next replayed entry, decoded a cycle ahead from the
+    // pending count
+    reg [4:0] source;
+
+    wire pending_zero = source[0];
     wire caught_up    = pending_zero & ~sample_valid;
-    wire from_read    = (pending > 10'd3);
 
     reg [47:0] replay_entry;
 
     always @(*) begin
-        case (pending[1:0])
-            2'd1:    replay_entry = write_data;
-            2'd2:    replay_entry = history1;
-            2'd3:    replay_entry = history2;
-            default: replay_entry = write_data;
-        endcase
-        if (from_read)
-            replay_entry = data_high ? e1_entry : e0_entry;
+        replay_entry = ({48{source[1]}} & write_data) |
+                       ({48{source[2]}} & history1) |
+                       ({48{source[3]}} & history2) |
+                       ({48{source[4]}} & (data_high ? e1_entry : e0_entry));
     end
 
     wire [40:0] replay_corrected_data;
@@ -262,34 +261,65 @@ module cre_logger (
         .uncorrectable  (replay_bad)
     );
 
-    // A sample still in the input register is replayed straight from it
-    wire        deliver      = replay_active & ~restore_error & ~caught_up;
+    // A sample still in the input register is replayed straight from it.
+    // An uncorrectable entry ends the replay in the cycle after it, like a
+    // restore error.
+    wire        stop         = restore_error | acc_sample_error;
+    wire        deliver      = replay_active & ~stop & ~caught_up;
     wire        from_input   = pending_zero;
     wire        bad_entry    = ~from_input & replay_bad;
     wire [31:0] replay_data  = from_input ? sample_data : replay_corrected_data[31:0];
     wire [8:0]  replay_tag   = from_input ? sample_tag : replay_corrected_data[40:32];
 
-    assign replay_end       = replay_active & (restore_error | caught_up | bad_entry);
-    assign sample_fail      = deliver & bad_entry;
+    assign replay_end       = replay_active & (stop | caught_up);
+    assign sample_fail      = acc_sample_error;
     assign replay_corrected = deliver & ~from_input & replay_fixed;
 
     wire [9:0] pending_next = replay_active ? (pending + {9'd0, sample_valid} - {9'd0, deliver}) : fill_next;
+
+    // Classify the pending count as 0, 1, 2, 3 or more
+    function [4:0] classify;
+        input [9:0] value;
+        begin
+            classify = {value > 10'd3, value == 10'd3, value == 10'd2, value == 10'd1, value == 10'd0};
+        end
+    endfunction
+
+    // Classify the neighbours of the registered counts and pick one by
+    // the step, so the late step signals meet only a small mux. Outside a
+    // replay no commit can come before the first replayed entry, so the
+    // fill is enough there.
+    wire [4:0] pending_same = classify(pending);
+    wire [4:0] pending_up   = classify(pending + 10'd1);
+    wire [4:0] pending_down = classify(pending - 10'd1);
+    wire [4:0] fill_same    = classify(fill);
+    wire [4:0] fill_up      = classify(fill + 10'd1);
+
+    wire step_up   = sample_valid & ~deliver;
+    wire step_down = deliver & ~sample_valid;
+
+    wire [4:0] source_next = ~replay_active                ? ((sample_valid & ~log_full) ? fill_up : fill_same) :
+                             step_up                       ? pending_up :
+                             step_down                     ? pending_down :
+                                                             pending_same;
 
     always @(posedge clk or negedge rst_n) begin
         if (!rst_n) begin
             launch_delay  <= 2'd0;
             replay_active <= 1'b0;
             pending       <= 10'd0;
+            source        <= 5'd1;
         end else begin
             launch_delay  <= rollback_start ? 2'd0 : {launch_delay[0], restore_launch};
             replay_active <= ~rollback_start & (launch_delay[1] | (replay_active & ~replay_end));
             pending       <= pending_next;
+            source        <= source_next;
         end
     end
 
     // Sample output registers. A failed rollback hands over to live
     // delivery with the sample that is in the input register.
-    wire live = sample_valid & ((~replay_select & ~replay_active) | (replay_active & restore_error));
+    wire live = sample_valid & ((~replay_select & ~replay_active) | (replay_active & stop));
 
     always @(posedge clk or negedge rst_n) begin
         if (!rst_n) begin
@@ -301,7 +331,7 @@ module cre_logger (
         end else begin
             acc_sample_valid  <= live | deliver;
             acc_sample_replay <= deliver;
-            acc_sample_error  <= sample_fail;
+            acc_sample_error  <= deliver & bad_entry;
             if (live | deliver) begin
                 acc_sample_data <= deliver ? replay_data : sample_data;
                 acc_sample_tag  <= deliver ? replay_tag : sample_tag;

@@ -25,9 +25,9 @@ module cre_ring_cdc (
     output reg  [7:0]   inject_word,
     output reg  [63:0]  inject_mask,
     output reg  [15:0]  inject_mask_check,
-    output wire         abort_command,
-    output wire         clear_command,
-    output wire         inject_arm
+    output reg          abort_command,
+    output reg          clear_command,
+    output reg          inject_arm
 );
 
     // Control image, ring to core
@@ -171,8 +171,17 @@ module cre_ring_cdc (
         end
     end
 
-    assign abort_command = accept & control_holding[119];
-    assign clear_command = accept & control_holding[120];
-    assign inject_arm    = accept & control_holding[121];
+    // Commands leave as one-cycle pulses from registers
+    always @(posedge clk or negedge core_rst_n) begin
+        if (!core_rst_n) begin
+            abort_command <= 1'b0;
+            clear_command <= 1'b0;
+            inject_arm    <= 1'b0;
+        end else begin
+            abort_command <= accept & control_holding[119];
+            clear_command <= accept & control_holding[120];
+            inject_arm    <= accept & control_holding[121];
+        end
+    end
 
 endmodule

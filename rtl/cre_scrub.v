@@ -55,23 +55,27 @@ module cre_scrub (
 
     // Read one word every interval, never in a write-back cycle
     reg [15:0] count;
+    reg        due;
     reg [7:0]  pointer;
 
     wire        active   = scrub_enable & allowed;
     wire [15:0] interval = (scrub_interval == 16'd0) ? 16'd1 : scrub_interval;
 
-    assign scrub_read    = active & (count == 16'd0) & ~(|repair);
+    assign scrub_read    = active & due & ~(|repair);
     assign scrub_address = pointer;
 
     always @(posedge clk or negedge rst_n) begin
         if (!rst_n) begin
             count   <= 16'd0;
+            due     <= 1'b1;
             pointer <= 8'd0;
         end else if (scrub_grant) begin
             count   <= interval - 16'd1;
+            due     <= (interval == 16'd1);
             pointer <= pointer + 8'd1;
-        end else if (active & (count != 16'd0)) begin
+        end else if (active & ~due) begin
             count <= count - 16'd1;
+            due   <= (count == 16'd1);
         end
     end
 

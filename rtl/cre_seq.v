@@ -165,7 +165,7 @@ module cre_seq (
     assign upset_rise      = voted_upset[8] & (|(voted_upset[3:0] & ~voted_upset[7:4]));
     assign rollback_start  = upset_rise & committed;
     assign upset_no_epoch  = upset_rise & ~committed;
-    assign capture_discard = in_capture & (upset_rise | capture_abort);
+    assign capture_discard = (in_capture | ((state == IDLE) & capture_start)) & (upset_rise | capture_abort);
     assign commit          = in_capture & capture_commit & ~upset_rise;
     assign capture_begin   = (state == IDLE) & capture_start & ~upset_rise & ~capture_abort;
 

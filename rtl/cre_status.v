@@ -52,6 +52,59 @@ module cre_status (
         end
     endfunction
 
+    // Register the events first, which keeps the unit paths short
+    reg       seen_commit;
+    reg       seen_discard;
+    reg       seen_rollback;
+    reg       seen_marked;
+    reg       seen_no_epoch;
+    reg       seen_restore_fail;
+    reg       seen_sample_fail;
+    reg       seen_fail_store;
+    reg       seen_fail_crc;
+    reg [1:0] seen_restore_corrected;
+    reg       seen_replay_corrected;
+    reg [1:0] seen_scrub_fixed;
+    reg       seen_scrub_fail;
+    reg       seen_tag_mismatch;
+    reg       seen_inject;
+
+    always @(posedge clk or negedge rst_n) begin
+        if (!rst_n) begin
+            seen_commit            <= 1'b0;
+            seen_discard           <= 1'b0;
+            seen_rollback          <= 1'b0;
+            seen_marked            <= 1'b0;
+            seen_no_epoch          <= 1'b0;
+            seen_restore_fail      <= 1'b0;
+            seen_sample_fail       <= 1'b0;
+            seen_fail_store        <= 1'b0;
+            seen_fail_crc          <= 1'b0;
+            seen_restore_corrected <= 2'd0;
+            seen_replay_corrected  <= 1'b0;
+            seen_scrub_fixed       <= 2'd0;
+            seen_scrub_fail        <= 1'b0;
+            seen_tag_mismatch      <= 1'b0;
+            seen_inject            <= 1'b0;
+        end else begin
+            seen_commit            <= commit;
+            seen_discard           <= capture_discard;
+            seen_rollback          <= rollback_start;
+            seen_marked            <= rollback_start & (not_restorable | not_replayable);
+            seen_no_epoch          <= upset_no_epoch;
+            seen_restore_fail      <= restore_fail;
+            seen_sample_fail       <= sample_fail;
+            seen_fail_store        <= fail_store;
+            seen_fail_crc          <= fail_crc;
+            seen_restore_corrected <= restore_corrected;
+            seen_replay_corrected  <= replay_corrected;
+            seen_scrub_fixed       <= scrub_fixed;
+            seen_scrub_fail        <= scrub_fail;
+            seen_tag_mismatch      <= tag_mismatch;
+            seen_inject            <= inject_applied;
+        end
+    end
+
     // Counters
     reg [15:0] committed_count;
     reg [15:0] discarded_count;
@@ -65,7 +118,7 @@ module cre_status (
 
     // Count each failed rollback once
     reg  failed_this;
-    wire rollback_failure = restore_fail | sample_fail;
+    wire rollback_failure = seen_restore_fail | seen_sample_fail;
     wire first_failure    = rollback_failure & ~failed_this;
 
     always @(posedge clk or negedge rst_n) begin
@@ -90,15 +143,15 @@ module cre_status (
             no_epoch_count    <= 16'd0;
             tag_count         <= 16'd0;
         end else begin
-            committed_count   <= count_up(committed_count, {1'b0, commit});
-            discarded_count   <= count_up(discarded_count, {1'b0, capture_discard});
-            rollback_count    <= count_up(rollback_count, {1'b0, rollback_start});
+            committed_count   <= count_up(committed_count, {1'b0, seen_commit});
+            discarded_count   <= count_up(discarded_count, {1'b0, seen_discard});
+            rollback_count    <= count_up(rollback_count, {1'b0, seen_rollback});
             failed_count      <= count_up(failed_count, {1'b0, first_failure});
-            restore_fix_count <= count_up(restore_fix_count, {1'b0, restore_corrected[0]} + {1'b0, restore_corrected[1]});
-            replay_fix_count  <= count_up(replay_fix_count, {1'b0, replay_corrected});
-            scrub_fix_count   <= count_up(scrub_fix_count, {1'b0, scrub_fixed[0]} + {1'b0, scrub_fixed[1]});
-            no_epoch_count    <= count_up(no_epoch_count, {1'b0, upset_no_epoch});
-            tag_count         <= count_up(tag_count, {1'b0, tag_mismatch});
+            restore_fix_count <= count_up(restore_fix_count, {1'b0, seen_restore_corrected[0]} + {1'b0, seen_restore_corrected[1]});
+            replay_fix_count  <= count_up(replay_fix_count, {1'b0, seen_replay_corrected});
+            scrub_fix_count   <= count_up(scrub_fix_count, {1'b0, seen_scrub_fixed[0]} + {1'b0, seen_scrub_fixed[1]});
+            no_epoch_count    <= count_up(no_epoch_count, {1'b0, seen_no_epoch});
+            tag_count         <= count_up(tag_count, {1'b0, seen_tag_mismatch});
         end
     end
 
@@ -136,14 +189,14 @@ module cre_status (
             inject_done     <= 1'b0;
         end else begin
             rollback_failed <= rollback_failed | rollback_failure;
-            failed_store    <= failed_store | fail_store;
-            failed_crc      <= failed_crc | fail_crc;
-            failed_log      <= failed_log | sample_fail;
-            failed_marked   <= failed_marked | (rollback_start & (not_restorable | not_replayable));
-            no_epoch        <= no_epoch | upset_no_epoch;
-            tag_wrong       <= tag_wrong | tag_mismatch;
-            scrub_failed    <= scrub_failed | scrub_fail;
-            inject_done     <= inject_done | inject_applied;
+            failed_store    <= failed_store | seen_fail_store;
+            failed_crc      <= failed_crc | seen_fail_crc;
+            failed_log      <= failed_log | seen_sample_fail;
+            failed_marked   <= failed_marked | seen_marked;
+            no_epoch        <= no_epoch | seen_no_epoch;
+            tag_wrong       <= tag_wrong | seen_tag_mismatch;
+            scrub_failed    <= scrub_failed | seen_scrub_fail;
+            inject_done     <= inject_done | seen_inject;
         end
     end
 
@@ -154,7 +207,7 @@ module cre_status (
             inject_armed     <= 1'b0;
             acc_ckpt_request <= 1'b0;
         end else begin
-            failed_this      <= ~rollback_start & (failed_this | rollback_failure);
+            failed_this      <= ~seen_rollback & (failed_this | rollback_failure);
             inject_armed     <= inject_arm | (inject_armed & ~inject_applied);
             acc_ckpt_request <= ~committed | not_restorable | not_replayable | (fill >= fill_level);
         end
