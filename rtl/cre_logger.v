@@ -237,14 +237,10 @@ module cre_logger (
     wire pending_zero = source[0];
     wire caught_up    = pending_zero & ~sample_valid;
 
-    reg [47:0] replay_entry;
-
-    always @(*) begin
-        replay_entry = ({48{source[1]}} & write_data) |
-                       ({48{source[2]}} & history1) |
-                       ({48{source[3]}} & history2) |
-                       ({48{source[4]}} & (data_high ? e1_entry : e0_entry));
-    end
+    wire [47:0] replay_entry = ({48{source[1]}} & write_data) |
+                               ({48{source[2]}} & history1) |
+                               ({48{source[3]}} & history2) |
+                               ({48{source[4]}} & (data_high ? e1_entry : e0_entry));
 
     wire [40:0] replay_corrected_data;
     wire        replay_fixed;
