@@ -86,10 +86,14 @@ module cre_ring_cdc (
             control_holding <= ring_image;
     end
 
-    // Core readiness, cleared at once by a core reset
+    // Core readiness, cleared at once by a core reset. In test mode the
+    // ring reset clears it instead, because core_ready is on a scan chain
+    // and would clear these flops in the middle of a shift.
+    wire core_ready_clear_n = test_mode ? ring_rst_n : core_ready;
+
     cre_reset_sync u_core_ready_sync (
         .clk       (ring_clk),
-        .rst_in_n  (core_ready),
+        .rst_in_n  (core_ready_clear_n),
         .test_mode (test_mode),
         .rst_out_n (ring_core_ready)
     );
