@@ -74,15 +74,17 @@ export POST_CTS_TCL = $(FLOW_DIR)/post_cts.tcl
 export PRE_GLOBAL_ROUTE_TCL = $(FLOW_DIR)/global_route.tcl
 export POST_GLOBAL_ROUTE_TCL = $(FLOW_DIR)/antennas.tcl
 export SKIP_ANTENNA_REPAIR = 1
+# Keep 10% of the load limits in hand for the detours of detailed routing
+export CAP_MARGIN = 10
 export GLOBAL_ROUTE_ARGS = -congestion_iterations 30 -congestion_report_iter_step 10 -verbose \
     $(if $(filter 1,$(ALLOW_CONGESTION)),-allow_congestion)
 
 # Detailed route
-# The router cures antennas at the end of its own run, so the flow's loop of
-# repair and rerouting is left out. A route that has not closed in 20
-# iterations does not converge and stops there.
-export SKIP_ANTENNA_REPAIR_POST_DRT = 1
+# A route that has not closed in 20 iterations does not converge and stops
+# there. The router cures most antennas itself; what it leaves after its
+# detours gets two more rounds of diodes and rerouting.
 export DETAILED_ROUTE_END_ITERATION = 20
+export MAX_REPAIR_ANTENNAS_ITER_DRT = 2
 
 # Fill without decap, which breaks Metal1 rules before routing
 export FILL_CELLS = sg13g2_fill_1 sg13g2_fill_2

@@ -12,3 +12,33 @@ set_routing_layers -signal Metal2-Metal5 -clock Metal2-Metal5
 set_global_routing_layer_adjustment Metal2 0.65
 set_global_routing_layer_adjustment Metal3 0.5
 set_global_routing_layer_adjustment Metal4-Metal5 0.15
+
+# Buffer each input port that reaches logic directly
+# Sign-off wants a buffer at every port that switches, and setup repair
+# takes out port buffers that cost time (acc_cap_valid, acc_cap_last) while
+# the scan stitch wires scan_in straight to the first SCD pin. The new
+# buffers are kept from later repair.
+set block [ord::get_db_block]
+set added 0
+foreach bterm [$block getBTerms] {
+    if {[$bterm getIoType] ne "INPUT" || [$bterm getSigType] ne "SIGNAL" || [$bterm getName] in {clk ring_clk}} {
+        continue
+    }
+    set net [$bterm getNet]
+    set direct 0
+    foreach iterm [$net getITerms] {
+        if {![regexp {^sg13g2_(buf|inv)_} [[[$iterm getInst] getMaster] getName]]} {
+            incr direct
+        }
+    }
+    if {$direct == 0} {
+        continue
+    }
+    incr added
+    set buffer [insert_buffer -buffer_cell sg13g2_buf_2 -net [$net getName] -buffer_name port_buffer_$added]
+    set_dont_touch $buffer
+}
+puts "ports: $added input ports buffered"
+if {$added} {
+    detailed_placement
+}
