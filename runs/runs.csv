@@ -5,3 +5,9 @@ run,commit,stage,wns_ns,tns_ns,hold_ns,overflow,drc,area_um2,utilization_pct,cel
 002-scan-swap,a77c937,place,0.508,0.00,0.079,,,464945,51.3,27260,constraints read again after the swap
 003-placement,a77c937,place,0.562,0.00,-0.667,,,448520,49.5,25944,shared tie cells; setup repair only before the tree
 004-ci-flow,859fe35,place,0.310,0.00,-0.666,,,450456,49.7,26084,RTL working tree after 766e27b; clean rebuild; equivalent; early passes with the scan_shift port entries
+005-clock-tree,c431e2f,cts,0.40,0.00,0.10,,,486390,53.7,29270,SRAM clocks moved ahead of the register mean; setup then hold repair; estimated wires
+006-first-route,c431e2f,grt,0.04,0.00,0.08,14012,,490968,54.2,29799,IHP layer adjustments; the lane 0 rows leave one 97 um gap for about 500 crossing nets
+006-first-route,c431e2f,grt,,,,16994,,,,,trial: region adjustments 0.1 and 0 in the gap and its feeder channels
+006-first-route,c431e2f,grt,0.01,0.00,-0.05,10256,,,,,trial: die 1670.88 x 1285.20 um at 47% of the routed cell area
+006-first-route,c431e2f,grt,-0.98,-13.92,0.10,21709,,,,,trial: lane 0 sample macros and lane 0 check pair moved west
+006-first-route,c431e2f,route,-0.715,-4.16,0.045,14012,2848,490968,54.2,29799,router does not converge; sign-off FAIL: slack routing drc lvs antenna electrical crossings rtl and the bench runs
