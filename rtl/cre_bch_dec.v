@@ -44,45 +44,50 @@ module cre_bch_dec #(
         end
     endfunction
 
-    // Products s1[j] & s1[l] (index 7j + l) feeding bit k of S1^3
-    function [48:0] cube_mask;
+    // Terms feeding bit k of S1^3: s1[j] at j, and the product of pair p
+    // (s1[j] & s1[l], j < l, in order) at 7 + p
+    function [27:0] cube_mask;
         input integer bit_index;
         reg   [6:0]   element;
         integer       j;
         integer       l;
+        integer       pair;
         begin
+            pair = 7;
             for (j = 0; j < 7; j = j + 1) begin
-                for (l = 0; l < 7; l = l + 1) begin
-                    element = gf_power(2 * j + l);
-                    cube_mask[7 * j + l] = element[bit_index];
+                element = gf_power(3 * j);
+                cube_mask[j] = element[bit_index];
+                for (l = j + 1; l < 7; l = l + 1) begin
+                    element = gf_power(2 * j + l) ^ gf_power(2 * l + j);
+                    cube_mask[pair] = element[bit_index];
+                    pair = pair + 1;
                 end
             end
         end
     endfunction
 
-    // Bits of {T, S1} feeding bit k of S1 + S1^2 X + T X^2 at X = alpha^-i
-    function [13:0] locator_mask;
+    // Bits of S1 feeding bit k of alpha^2i S1 + alpha^i S1^2
+    function [6:0] target_mask;
         input integer position;
         input integer bit_index;
         reg   [6:0]   element;
         integer       j;
         begin
             for (j = 0; j < 7; j = j + 1) begin
-                element = gf_power(j) ^ gf_power(2 * j - position + 127);
-                locator_mask[j] = element[bit_index];
-                element = gf_power(j - 2 * position + 254);
-                locator_mask[7 + j] = element[bit_index];
+                element = gf_power(j + 2 * position) ^ gf_power(2 * j + position);
+                target_mask[j] = element[bit_index];
             end
         end
     endfunction
 
     wire [77:0] in_word = {in_data, in_check[13:0]};
 
-    // Syndromes and overall parity
+    // Syndromes
     wire [6:0] s1_next;
     wire [6:0] s3_next;
 
     genvar k;
+    genvar l;
     genvar i;
     generate
         for (k = 0; k < 7; k = k + 1) begin : g_syndrome
@@ -93,10 +98,21 @@ module cre_bch_dec #(
         end
     endgenerate
 
+    // Pair products of S1 for its cube
+    wire [20:0] s1_pairs;
+
+    generate
+        for (k = 0; k < 7; k = k + 1) begin : g_pair_row
+            for (l = k + 1; l < 7; l = l + 1) begin : g_pair
+                assign s1_pairs[6 * k - k * (k - 1) / 2 + l - k - 1] = s1_next[k] & s1_next[l];
+            end
+        end
+    endgenerate
+
     reg                 syn_valid;
     reg [6:0]           syn_s1;
     reg [6:0]           syn_s3;
-    reg                 syn_parity;
+    reg [27:0]          syn_cube_terms;
     reg [77:0]          syn_word;
     reg                 syn_check14;
     reg [TAG_WIDTH-1:0] syn_tag;
@@ -108,32 +124,49 @@ module cre_bch_dec #(
             syn_valid <= in_valid & ~flush;
     end
 
+    // The cube's terms are registered apart from S1, which also feeds the
+    // target of every position, so the cube does not wait behind that fan-out.
     always @(posedge clk) begin
-        syn_s1      <= s1_next;
-        syn_s3      <= s3_next;
-        syn_parity  <= ^{in_data, in_check};
-        syn_word    <= in_word;
-        syn_check14 <= in_check[14];
-        syn_tag     <= in_tag;
+        syn_s1         <= s1_next;
+        syn_s3         <= s3_next;
+        syn_cube_terms <= {s1_pairs, s1_next};
+        syn_word       <= in_word;
+        syn_check14    <= in_check[14];
+        syn_tag        <= in_tag;
     end
 
-    // Locator term T = S3 + S1^3
-    wire [48:0] s1_products;
-    wire [6:0]  t_next;
+    // Cube of S1 from its registered terms
+    wire [6:0] s1_cube;
 
     generate
-        for (k = 0; k < 7; k = k + 1) begin : g_products
-            assign s1_products[7 * k +: 7] = syn_s1 & {7{syn_s1[k]}};
+        for (k = 0; k < 7; k = k + 1) begin : g_cube
+            localparam [27:0] CUBE_MASK = cube_mask(k);
+            assign s1_cube[k] = ^(syn_cube_terms & CUBE_MASK);
         end
-        for (k = 0; k < 7; k = k + 1) begin : g_locator
-            localparam [48:0] CUBE_MASK = cube_mask(k);
-            assign t_next[k] = syn_s3[k] ^ (^(s1_products & CUBE_MASK));
+    endgenerate
+
+    // Root search over all 78 positions
+    // Position i solves S1 + S1^2 X + (S3 + S1^3) X^2 = 0 at X = alpha^-i
+    // exactly when S1^3 = S3 + alpha^2i S1 + alpha^i S1^2. The test is scaled
+    // by alpha^2i to leave the late cube alone on one side, so each position
+    // only compares it with a target that is linear in the syndromes.
+    wire [77:0] roots_next;
+
+    generate
+        for (i = 0; i < 78; i = i + 1) begin : g_position
+            wire [6:0] target;
+            for (k = 0; k < 7; k = k + 1) begin : g_bit
+                localparam [6:0] MASK = target_mask(i, k);
+                assign target[k] = syn_s3[k] ^ (^(syn_s1 & MASK));
+            end
+            assign roots_next[i] = s1_cube == target;
         end
     endgenerate
 
     reg                 loc_valid;
-    reg [6:0]           loc_s1;
-    reg [6:0]           loc_t;
+    reg [77:0]          loc_roots;
+    reg                 loc_s1_zero;
+    reg                 loc_t_zero;
     reg                 loc_parity;
     reg [77:0]          loc_word;
     reg                 loc_check14;
@@ -146,36 +179,24 @@ module cre_bch_dec #(
             loc_valid <= syn_valid & ~flush;
     end
 
+    // The overall parity is taken from the registered word, to keep its
+    // 79-input tree off the input path.
     always @(posedge clk) begin
-        loc_s1      <= syn_s1;
-        loc_t       <= t_next;
-        loc_parity  <= syn_parity;
+        loc_roots   <= roots_next;
+        loc_s1_zero <= ~|syn_s1;
+        loc_t_zero  <= s1_cube == syn_s3;
+        loc_parity  <= ^{syn_word, syn_check14};
         loc_word    <= syn_word;
         loc_check14 <= syn_check14;
         loc_tag     <= syn_tag;
     end
 
-    // Root search over all 78 positions
-    wire [13:0] locator = {loc_t, loc_s1};
-    wire [77:0] roots;
-
-    generate
-        for (i = 0; i < 78; i = i + 1) begin : g_position
-            wire [6:0] residue;
-            for (k = 0; k < 7; k = k + 1) begin : g_bit
-                localparam [13:0] MASK = locator_mask(i, k);
-                assign residue[k] = ^(locator & MASK);
-            end
-            assign roots[i] = ~|residue;
-        end
-    endgenerate
-
     // Count roots by OR and parity. With S1 nonzero the locator has degree
     // one or two and no repeated root, so at most two positions can match.
-    wire s1_zero   = ~|loc_s1;
-    wire t_zero    = ~|loc_t;
-    wire root_any  = |roots;
-    wire root_two  = root_any & ~(^roots);
+    wire s1_zero  = loc_s1_zero;
+    wire t_zero   = loc_t_zero;
+    wire root_any = |loc_roots;
+    wire root_two = root_any & ~(^loc_roots);
 
     // Classify as in the code table
     wire no_error      = s1_zero & t_zero & ~loc_parity;
@@ -186,7 +207,7 @@ module cre_bch_dec #(
     // Flip the located bits, or none for an uncorrectable word
     wire        fix_positions = ~s1_zero & (t_zero | (~loc_parity & root_two));
     wire        fix_check14   = t_zero & (s1_zero ? loc_parity : (~loc_parity & root_any));
-    wire [77:0] fixed_word    = loc_word ^ (roots & {78{fix_positions}});
+    wire [77:0] fixed_word    = loc_word ^ (loc_roots & {78{fix_positions}});
 
     reg                 out_valid_reg;
     reg [77:0]          out_word_reg;

@@ -4,7 +4,7 @@
 
 module tb_bch;
 
-    localparam TAG_WIDTH = 16;
+    localparam TAG_WIDTH = 20;
     localparam LATENCY   = 3;
 
     logic clk = 1'b0;
@@ -122,6 +122,33 @@ module tb_bch;
         $display("bch: loaded %0d vectors from %s", vec_data.size(), path);
     endtask
 
+    // Add one word with the error pattern given over {check, data}
+    task automatic add_pattern(input logic [78:0] pattern, input logic [2:0] flags);
+        enc_data = {$urandom, $urandom};
+        #1;
+        vec_data.push_back(enc_data);
+        vec_check.push_back(enc_check);
+        vec_error_data.push_back(pattern[63:0]);
+        vec_error_check.push_back(pattern[78:64]);
+        vec_expected_data.push_back(enc_data);
+        vec_expected_check.push_back(enc_check);
+        vec_flags.push_back(flags);
+    endtask
+
+    // Add every error of one, two and three bits
+    task automatic add_patterns();
+        integer first = vec_data.size();
+        for (int a = 0; a < 79; a++) begin
+            add_pattern(79'd1 << a, 3'b001);
+            for (int b = a + 1; b < 79; b++) begin
+                add_pattern((79'd1 << a) | (79'd1 << b), 3'b010);
+                for (int c = b + 1; c < 79; c++)
+                    add_pattern((79'd1 << a) | (79'd1 << b) | (79'd1 << c), 3'b100);
+            end
+        end
+        $display("bch: added %0d words with every error of one, two and three bits", vec_data.size() - first);
+    endtask
+
     // Compare one decoder result with its vector
     always @(posedge clk) begin
         if (out_valid) begin
@@ -176,6 +203,7 @@ module tb_bch;
             if (enc_check !== vec_check[index])
                 fail($sformatf("vector %0d: encoder gave %h, expected %h", index, enc_check, vec_check[index]));
         end
+        add_patterns();
 
         // Reset
         idle(3);
