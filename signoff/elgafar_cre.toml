@@ -72,7 +72,7 @@ input_ns = [0.0, 18.0]
 output_ns = [0.0, 18.0]
 
 [[inserted]]
-hold = { scan_en = 0 }
+hold = { scan_en = 0, test_mode = 0 }
 ports = ["scan_in*", "scan_out*"]
 stage = "layout"
-reason = "scan flops and chains are inserted after the floorplan; functional mode holds scan_en low"
+reason = "scan flops and chains are inserted after the floorplan; functional mode holds scan_en and test_mode low, and test mode is covered by the scan shift check"
