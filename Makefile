@@ -7,7 +7,7 @@ REV ?= base
 include tools/flow.mk
 
 .PHONY: synth floorplan place eqcheck early floorplan-check bench model ci-flow \
-    ci function unit model-test sim-checks cts grt route final gds layout-check signoff
+    ci function unit model-test sim-checks cts grt route final gds layout-check picture signoff
 
 # Synthesized netlist and its constraints
 synth: $(SYNTH_DIR)/elgafar_cre.v
@@ -90,6 +90,11 @@ ci:
 	$(MAKE) unit
 	$(MAKE) function
 	$(MAKE) ci-flow
+
+# Layout picture for the documents
+picture: $(FINAL_GDS)
+	klayout -zz -r flow/layout_picture.py -rd gds=$(FINAL_GDS) \
+	    -rd lyp=$(FLOW_HOME)/platforms/ihp-sg13g2/sg13g2.lyp -rd out=doc/layout.png
 
 # Own checks of the final layout: floorplan, scan and sequencer copies,
 # clock trees at the slow and fast corners, and the layers of the GDS

@@ -142,3 +142,46 @@ check of clock-tree slew by corner and mode applies.
 The flow now buffers every input port that reaches logic directly before
 global routing, keeps 10% of the load limits in hand, and gives the
 antennas that detailed routing leaves two more rounds of repair.
+
+A second pass on the newer RTL of the same day (3,859 registers), with
+those three changes, went through ``make layout-check ALLOW_CONGESTION=1``
+in 8 minutes:
+
+.. list-table::
+   :header-rows: 1
+
+   * - figure
+     - first pass
+     - second pass
+   * - global route overflow
+     - 14,012 tracks
+     - 14,861 tracks
+   * - router violations
+     - 2,848
+     - 6,380 after two antenna rounds (3,274 before them)
+   * - antenna nets left by the router
+     - 180
+     - 2
+   * - inputs without a port buffer
+     - 6
+     - 0
+   * - setup at slow (sign-off)
+     - -0.715 ns, 25 endpoints
+     - -0.150 ns, 8 endpoints
+   * - hold at fast (sign-off)
+     - +0.045 ns
+     - +0.031 ns
+   * - utilization
+     - 54.2%
+     - 53.0%
+
+Each antenna round reroutes the nets it touches, and on this congested
+layout that trades antenna nets for router violations. The load and slew
+misses move with the detours from one layout to the next. The clock check
+cannot run here, because the final report writes no parasitics for a
+layout with shorts.
+
+Run times on 8 threads: floorplan and placement about 1 minute, tree and
+repair 15 seconds, global route 40 seconds, detailed route 4.5 minutes a
+round, GDS merge 8 seconds. The full sign-off took 27 minutes, most of it
+DRC with the extra rules.
