@@ -64,11 +64,19 @@ Trials at global route, all on the same netlist:
        of the index pair, so that the south gap lies under the lane 0 gap
      - 21,709
      - -0.98 ns
+   * - die 1830.24 x 1398.60 um, the plan's first estimate (33%), on the
+       newer netlist
+     - 3,994
+     - +0.63 ns
 
 None of them comes near zero, and the layer settings move the overflow
 little, so the arrangement of the macro rows has to change before the
 layout can route: wider gaps in the inner rows, or a gap column that the
-south region and both bands reach without a channel. That is a change of
+south region and both bands reach without a channel. Even on the plan's
+large die, with a lane 0 gap of 257 um, what is left sits in the 20 um
+channel between the index and the lane 0 sample macros, in the 40 um gap
+between the keep-out and the index macros, and in the 40 um gap beside
+the lane 1 data macros. That is a change of
 the floorplan, and with the current netlist also of the outline, which
 holds 54.2% against the 47% it was set for.
 
