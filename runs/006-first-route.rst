@@ -73,7 +73,7 @@ None of them comes near zero, and the layer settings move the overflow
 little, so the arrangement of the macro rows has to change before the
 layout can route: wider gaps in the inner rows, or a gap column that the
 south region and both bands reach without a channel. Even on the plan's
-large die, with a lane 0 gap of 257 um, what is left sits in the 20 um
+large die, with a lane 0 gap of 322 um, what is left sits in the 20 um
 channel between the index and the lane 0 sample macros, in the 40 um gap
 between the keep-out and the index macros, and in the 40 um gap beside
 the lane 1 data macros. That is a change of
