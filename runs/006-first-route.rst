@@ -139,6 +139,12 @@ Sign-off
      - pass
      -
 
+The design description has since listed the testbench's own runs. On it
+the bench passes 15 of its 16 runs and measures every goal within its limit
+(capture 261 cycles, restore 263, upset to restore 8, replay gap 0, 276
+samples per 1000 cycles). The errors run fails at seed 6. Coverage,
+mutants, gate simulation, power and IR drop have not run since.
+
 The own checks on the final DEF and GDS: nothing on TopVia2 or TopMetal2,
 the keep-out free of wires, the 8 chains and the 20 um separation of the
 168 copy flop pairs (both reset synchronizer stages among them) hold, and
