@@ -8,7 +8,7 @@ rev = "base"
 
 [files]
 synth = "build/synth/elgafar_cre.v"
-odb = "build/orfs/results/ihp-sg13g2/elgafar_cre/$rev/6_final.odb"
+def = "build/orfs/results/ihp-sg13g2/elgafar_cre/$rev/6_final.def"
 gds = "build/orfs/results/ihp-sg13g2/elgafar_cre/$rev/6_final.gds"
 
 [[macro]]
@@ -76,3 +76,47 @@ hold = { scan_en = 0, test_mode = 0 }
 ports = ["scan_in*", "scan_out*"]
 stage = "layout"
 reason = "scan flops and chains are inserted after the floorplan; functional mode holds scan_en and test_mode low, and test mode is covered by the scan shift check"
+
+# Core reset, released through the three synchronizers of the sequencer copies
+[[crossing]]
+scheme = "reset"
+from = ["rst_n"]
+to = ["u_seq.u_copy0.u_reset_sync.stages", "u_seq.u_copy1.u_reset_sync.stages", "u_seq.u_copy2.u_reset_sync.stages"]
+modes = ["func"]
+reason = "asynchronous core reset, released through two flops of clk in each sequencer copy"
+
+[[crossing]]
+scheme = "reset"
+from = ["ring_rst_n"]
+to = ["u_ring_reset_sync.stages"]
+modes = ["func"]
+reason = "asynchronous ring reset, released through two flops of ring_clk"
+
+[[crossing]]
+scheme = "reset"
+from = ["u_cdc.core_ready"]
+modes = ["func"]
+reason = "core-ready flag, the asynchronous clear of a ring reset synchronizer"
+
+[[crossing]]
+scheme = "synchroniser"
+from = ["u_cdc.control_acknowledge", "u_cdc.control_request", "u_cdc.status_acknowledge", "u_cdc.status_request"]
+reason = "four-phase handshake between ring and core, each request and acknowledge into a two-flop synchronizer"
+
+[[crossing]]
+scheme = "qualified"
+from = ["u_cdc.control_holding"]
+reason = "control image, loaded only while request and acknowledge are low and read by the core only after the synchronized request"
+
+[[crossing]]
+scheme = "qualified"
+from = ["u_cdc.status_holding"]
+to = ["u_ring.status"]
+reason = "status snapshot, read by the ring only after the synchronized status request"
+
+# Test mode bypasses the reset synchronizers
+[[crossing]]
+scheme = "other"
+from = ["rst_n", "ring_rst_n", "u_cdc.control_holding"]
+modes = ["scan_capture"]
+reason = "in test mode the reset pins drive the flops directly and the tester holds both resets and the handshake still during capture"
