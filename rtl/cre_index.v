@@ -91,7 +91,7 @@ module cre_index (
     reg       data_valid;
     reg [1:0] issue_tag;
     reg [1:0] memory_tag;
-    reg [1:0] data_tag;
+    reg       data_lane;
 
     always @(posedge clk or negedge rst_n) begin
         if (!rst_n) begin
@@ -108,7 +108,15 @@ module cre_index (
     always @(posedge clk) begin
         issue_tag  <= {read_lane, read_epoch};
         memory_tag <= issue_tag;
-        data_tag   <= memory_tag;
+        data_lane  <= memory_tag[1];
+    end
+
+    // Epoch select of the read data, one copy for every 16 bits, so that no
+    // buffer tree stands in front of the decoder
+    reg [3:0] data_epoch;
+
+    always @(posedge clk) begin
+        data_epoch <= {4{memory_tag[0]}};
     end
 
     // Read data straight from the macro pins
@@ -121,7 +129,14 @@ module cre_index (
     end
 
     // Decode
-    wire [63:0] selected = data_tag[0] ? e1_data : e0_data;
+    wire [63:0] selected;
+
+    genvar b;
+    generate
+        for (b = 0; b < 64; b = b + 1) begin : g_select
+            assign selected[b] = data_epoch[b / 16] ? e1_data[b] : e0_data[b];
+        end
+    endgenerate
 
     cre_secded_dec #(
         .DATA_WIDTH  (56),
@@ -135,6 +150,6 @@ module cre_index (
     );
 
     assign result_valid = data_valid;
-    assign result_lane  = data_tag[1];
+    assign result_lane  = data_lane;
 
 endmodule

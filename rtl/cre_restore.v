@@ -139,7 +139,6 @@ module cre_restore #(
     reg [8:0] data_tag;
     reg       issue_epoch_reg;
     reg       memory_epoch;
-    reg       data_epoch;
 
     always @(posedge clk or negedge rst_n) begin
         if (!rst_n) begin
@@ -159,13 +158,33 @@ module cre_restore #(
         memory_tag      <= issue_tag;
         memory_epoch    <= issue_epoch_reg;
         data_tag        <= memory_tag;
-        data_epoch      <= memory_epoch;
     end
 
-    wire [63:0] lane0_data  = data_epoch ? l0e1_data : l0e0_data;
-    wire [14:0] lane0_check = data_epoch ? l0e1_check : l0e0_check;
-    wire [63:0] lane1_data  = data_epoch ? l1e1_data : l1e0_data;
-    wire [14:0] lane1_check = data_epoch ? l1e1_check : l1e0_check;
+    // Epoch select of the read data, one copy for every 20 bits. A single
+    // register would need a deep buffer tree to reach all 158 multiplexers.
+    localparam SELECT_COPIES = 8;
+
+    reg [SELECT_COPIES-1:0] data_epoch;
+
+    always @(posedge clk) begin
+        data_epoch <= {SELECT_COPIES{memory_epoch}};
+    end
+
+    wire [157:0] epoch0_bits = {l1e0_check, l1e0_data, l0e0_check, l0e0_data};
+    wire [157:0] epoch1_bits = {l1e1_check, l1e1_data, l0e1_check, l0e1_data};
+    wire [157:0] selected_bits;
+
+    genvar b;
+    generate
+        for (b = 0; b < 158; b = b + 1) begin : g_select
+            assign selected_bits[b] = data_epoch[b / 20] ? epoch1_bits[b] : epoch0_bits[b];
+        end
+    endgenerate
+
+    wire [63:0] lane0_data  = selected_bits[63:0];
+    wire [14:0] lane0_check = selected_bits[78:64];
+    wire [63:0] lane1_data  = selected_bits[142:79];
+    wire [14:0] lane1_check = selected_bits[157:143];
 
     // Decoder inputs
     wire [DECODERS-1:0]    decoder_in_valid;
@@ -317,8 +336,9 @@ module cre_restore #(
         end
     endgenerate
 
-    // Segment CRC check per lane, in the cycle of the segment's last word
-    // so that a fault shows with the last beat
+    // Segment CRC check per lane. The CRC of the segment's last word is
+    // registered and compared in the next cycle, so a CRC fault shows one
+    // beat after the segment's last beat.
     wire [1:0] mismatch;
 
     genvar l;
@@ -333,6 +353,8 @@ module cre_restore #(
             reg  [35:0] expected;
             reg         expected_bad;
             reg         segment_failed;
+            reg         check_due;
+            reg  [2:0]  check_segment;
 
             cre_crc32 u_crc (
                 .crc_in  ((word[4:0] == 5'd0) ? 32'hFFFF_FFFF : crc),
@@ -347,6 +369,7 @@ module cre_restore #(
                     expected     <= record_data[35:0];
                     expected_bad <= record_uncorrectable;
                 end
+                check_segment <= word[7:5];
             end
 
             // A segment that already showed an uncorrectable word is not
@@ -363,8 +386,17 @@ module cre_restore #(
 
             wire earlier_failure = segment_failed & ~first_word;
 
-            assign mismatch[l] = restoring[l] & (word[4:0] == 5'd31) & ~earlier_failure & ~lane_bad[l] &
-                                 (expected_bad | (expected != {LANE, word[7:5], ~crc_next}));
+            // Mark the segment's last word for the compare
+            always @(posedge clk or negedge rst_n) begin
+                if (!rst_n)
+                    check_due <= 1'b0;
+                else
+                    check_due <= restoring[l] & (word[4:0] == 5'd31) & ~earlier_failure & ~lane_bad[l];
+            end
+
+            // A restart in between drops the compare
+            assign mismatch[l] = check_due & ~kill &
+                                 (expected_bad | (expected != {LANE, check_segment, ~crc}));
         end
     endgenerate
 

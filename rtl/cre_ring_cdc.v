@@ -145,10 +145,30 @@ module cre_ring_cdc (
         end
     end
 
-    always @(posedge clk) begin
-        if (status_load)
-            status_holding <= status_image;
+    // Copies of the status request, each enabling 24 bits of the holding
+    // register, so that the enable needs no long buffer chain. Each copy
+    // follows status_request exactly.
+    localparam REQUEST_COPIES = 8;
+
+    reg  [REQUEST_COPIES-1:0] status_request_copy;
+    wire [REQUEST_COPIES-1:0] holding_load = {REQUEST_COPIES{armed & ~status_acknowledge_core}} & ~status_request_copy;
+
+    always @(posedge clk or negedge core_rst_n) begin
+        if (!core_rst_n)
+            status_request_copy <= {REQUEST_COPIES{1'b0}};
+        else
+            status_request_copy <= holding_load | (status_request_copy & {REQUEST_COPIES{~status_acknowledge_core}});
     end
+
+    genvar b;
+    generate
+        for (b = 0; b < 189; b = b + 1) begin : g_holding
+            always @(posedge clk) begin
+                if (holding_load[b / 24])
+                    status_holding[b] <= status_image[b];
+            end
+        end
+    endgenerate
 
     // Core copy of the control image
     always @(posedge clk or negedge core_rst_n) begin
