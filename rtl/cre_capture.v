@@ -140,10 +140,30 @@ module cre_capture (
         in_beat <= beat;
     end
 
-    // Injection on the matching store word
-    wire store_match = inject_armed & in_valid & (inject_word == in_beat) & ~inject_target[1];
+    // Injection on the matching store word. The word compare is made at
+    // the beat's acceptance and registered, with the lane and target of a
+    // mask before encoding, which keeps the compare and the configuration
+    // out of the encoder path. The injection registers change only well
+    // ahead of an arm.
+    reg       store_hit;
+    reg [1:0] before_hit;
+
+    wire beat_hit = accept & ~discard & (inject_word == beat) & ~inject_target[1];
+
+    always @(posedge clk or negedge rst_n) begin
+        if (!rst_n) begin
+            store_hit  <= 1'b0;
+            before_hit <= 2'b00;
+        end else begin
+            store_hit  <= beat_hit;
+            before_hit <= {2{beat_hit & inject_target[0]}} & {inject_lane, ~inject_lane};
+        end
+    end
+
+    wire store_match = inject_armed & store_hit;
     wire after_code  = store_match & ~inject_target[0];
-    wire before_code = store_match & inject_target[0];
+    wire before0     = inject_armed & before_hit[0];
+    wire before1     = inject_armed & before_hit[1];
 
     assign inject_applied = store_match;
 
@@ -152,8 +172,8 @@ module cre_capture (
     wire [14:0] check_lane0 = inject_mask_check & {15{~inject_lane & after_code}};
     wire [14:0] check_lane1 = inject_mask_check & {15{inject_lane & after_code}};
 
-    wire [63:0] code_in0 = in_data[63:0] ^ (mask_lane0 & {64{before_code}});
-    wire [63:0] code_in1 = in_data[127:64] ^ (mask_lane1 & {64{before_code}});
+    wire [63:0] code_in0 = in_data[63:0] ^ (inject_mask & {64{before0}});
+    wire [63:0] code_in1 = in_data[127:64] ^ (inject_mask & {64{before1}});
     wire [14:0] code_check0;
     wire [14:0] code_check1;
 
@@ -210,6 +230,17 @@ module cre_capture (
     reg [31:0] lane1_crc;
     reg [15:0] sequence_number;
 
+    // Step the sequence number a cycle after the commit, which is decided
+    // late in its cycle. No record is written that soon after a commit.
+    reg commit_seen;
+
+    always @(posedge clk or negedge rst_n) begin
+        if (!rst_n)
+            commit_seen <= 1'b0;
+        else
+            commit_seen <= commit;
+    end
+
     always @(posedge clk or negedge rst_n) begin
         if (!rst_n) begin
             segment_done    <= 1'b0;
@@ -220,7 +251,7 @@ module cre_capture (
             segment_done   <= in_valid & (in_beat[4:0] == 5'd31) & ~discard;
             lane1_pending  <= segment_done & ~discard;
             header_pending <= lane1_pending & segment_last & ~discard;
-            if (commit)
+            if (commit_seen)
                 sequence_number <= sequence_number + 16'd1;
         end
     end
@@ -230,6 +261,28 @@ module cre_capture (
             segment      <= in_beat[7:5];
             segment_last <= (in_beat[7:5] == 3'd7);
         end
+    end
+
+    // Register the write flag and address of the next record, so that the
+    // injection compare in the index starts from registers
+    reg       record_write;
+    reg [5:0] record_address;
+
+    always @(posedge clk or negedge rst_n) begin
+        if (!rst_n)
+            record_write <= 1'b0;
+        else
+            record_write <= ~discard & ((in_valid & (in_beat[4:0] == 5'd31)) | segment_done |
+                                        (lane1_pending & segment_last));
+    end
+
+    always @(posedge clk) begin
+        if (in_valid & (in_beat[4:0] == 5'd31))
+            record_address <= {3'd0, in_beat[7:5]} + 6'd1;
+        else if (segment_done)
+            record_address <= {3'd1, segment} + 6'd1;
+        else if (lane1_pending)
+            record_address <= 6'd0;
     end
 
     // Keep the lane 1 CRC for the cycle after lane 0
@@ -242,11 +295,9 @@ module cre_capture (
     wire [55:0] lane1_record  = {4'd0, sequence_number, 1'b1, segment, lane1_crc};
     wire [55:0] header_record = {30'd0, capture_not_replayable, sequence_number, capture_start_pointer};
 
-    assign index_write   = segment_done | lane1_pending | header_pending;
+    assign index_write   = record_write;
     assign index_epoch   = ~epoch;
-    assign index_address = header_pending ? 6'd0 :
-                           lane1_pending  ? {2'd0, 1'b1, segment} + 6'd1 :
-                                            {3'd0, segment} + 6'd1;
+    assign index_address = record_address;
     assign index_record  = header_pending ? header_record :
                            lane1_pending  ? lane1_record :
                                             lane0_record;

@@ -64,16 +64,28 @@ module cre_logger (
 
     localparam [9:0] LOG_SIZE = 10'd512;
 
-    // Front-end input registers
+    // Front-end input registers. Copies of the valid flag enable the wide
+    // write and history registers and feed the sequencer, which keeps the
+    // replay decisions clear of that load.
     reg        sample_valid;
+    reg        sample_valid_seq;
+    reg        sample_valid_write;
+    reg        sample_valid_history;
     reg [31:0] sample_data;
     reg [8:0]  sample_tag;
 
     always @(posedge clk or negedge rst_n) begin
-        if (!rst_n)
-            sample_valid <= 1'b0;
-        else
-            sample_valid <= fe_valid;
+        if (!rst_n) begin
+            sample_valid         <= 1'b0;
+            sample_valid_seq     <= 1'b0;
+            sample_valid_write   <= 1'b0;
+            sample_valid_history <= 1'b0;
+        end else begin
+            sample_valid         <= fe_valid;
+            sample_valid_seq     <= fe_valid;
+            sample_valid_write   <= fe_valid;
+            sample_valid_history <= fe_valid;
+        end
     end
 
     always @(posedge clk) begin
@@ -116,7 +128,7 @@ module cre_logger (
                         ({inject_mask_check, inject_mask_low} & {48{inject_match}});
 
     // Log write at the voted head
-    assign log_write   = sample_valid;
+    assign log_write   = sample_valid_seq;
     assign log_written = write_e0 | write_e1;
 
     always @(posedge clk or negedge rst_n) begin
@@ -130,7 +142,7 @@ module cre_logger (
     end
 
     always @(posedge clk) begin
-        if (sample_valid) begin
+        if (sample_valid_write) begin
             write_address <= head[7:0];
             write_data    <= entry;
         end
@@ -219,7 +231,7 @@ module cre_logger (
     reg [47:0] history2;
 
     always @(posedge replay_clk) begin
-        if (sample_valid) begin
+        if (sample_valid_history) begin
             history1 <= write_data;
             history2 <= history1;
         end
@@ -271,7 +283,19 @@ module cre_logger (
     assign sample_fail      = acc_sample_error;
     assign replay_corrected = deliver & ~from_input & replay_fixed;
 
-    wire [9:0] pending_next = replay_active ? (pending + {9'd0, sample_valid} - {9'd0, deliver}) : fill_next;
+    // Step the pending count by a choice between its neighbours, which are
+    // computed from the register alone
+    wire [9:0] pending_plus  = pending + 10'd1;
+    wire [9:0] pending_minus = pending - 10'd1;
+
+    wire step_up   = sample_valid & ~deliver;
+    wire step_down = deliver & ~sample_valid;
+
+    wire [9:0] pending_step = step_up   ? pending_plus :
+                              step_down ? pending_minus :
+                                          pending;
+
+    wire [9:0] pending_next = replay_active ? pending_step : fill_next;
 
     // Classify the pending count as 0, 1, 2, 3 or more
     function [4:0] classify;
@@ -286,13 +310,10 @@ module cre_logger (
     // replay no commit can come before the first replayed entry, so the
     // fill is enough there.
     wire [4:0] pending_same = classify(pending);
-    wire [4:0] pending_up   = classify(pending + 10'd1);
-    wire [4:0] pending_down = classify(pending - 10'd1);
+    wire [4:0] pending_up   = classify(pending_plus);
+    wire [4:0] pending_down = classify(pending_minus);
     wire [4:0] fill_same    = classify(fill);
     wire [4:0] fill_up      = classify(fill + 10'd1);
-
-    wire step_up   = sample_valid & ~deliver;
-    wire step_down = deliver & ~sample_valid;
 
     wire [4:0] source_next = ~replay_active                ? ((sample_valid & ~log_full) ? fill_up : fill_same) :
                              step_up                       ? pending_up :
