@@ -6,6 +6,7 @@
 #   tb/run.sh --list          print the runs
 #   tb/run.sh --filelist      write build/tb/sim.f for another simulator, and stop
 #   tb/run.sh --rtl DIR       take the RTL from DIR instead of rtl/
+#   tb/run.sh --build DIR     build and log in DIR instead of build/tb
 set -u
 
 root=$(cd "$(dirname "$0")/.." && pwd)
@@ -43,6 +44,11 @@ while [ $# -gt 0 ]; do
     --rtl)
       shift
       rtl_dir=$(cd "$1" && pwd)
+      ;;
+    --build)
+      shift
+      mkdir -p "$1"
+      build=$(cd "$1" && pwd)
       ;;
     -*)
       echo "unknown option $1" >&2

@@ -438,6 +438,7 @@ module tb_elgafar_cre;
 
   // Commit the checkpoint in progress
   function automatic void do_commit(int E);
+    note($sformatf("checkpoint from edge %0d commits", cap_S));
     committed = 1;
     cm_slot = cap_slot;
     cap_state = CAP_IDLE;
@@ -769,7 +770,7 @@ module tb_elgafar_cre;
       r = block_rec;
       dmode = DM_NORMAL;
       L = rb_U[r] + LAST_AFTER_UPSET;
-      if (rb_failed[r]) begin
+      if (rb_failed[r] && rb_X[r] <= L) begin
         replay_open = 0;
       end else begin
         replay_open = 1;
@@ -965,9 +966,11 @@ module tb_elgafar_cre;
     if (rst_n !== 1'b1) begin
       if (up_count != 0 || !armed)
         model_core_reset();
+      // from a random start the reset may act only at the first clock edge
+      if (armed)
+        check_outputs_zero();
       armed = 1;
       up_count = 0;
-      check_outputs_zero();
       upset_prev = upset;
       return;
     end
@@ -1131,12 +1134,13 @@ module tb_elgafar_cre;
     if (ring_rst_n !== 1'b1) begin
       if (ring_up_count != 0 || !ring_armed)
         shadow_reset();
+      if (ring_armed)
+        expect_bit("ring_out_valid in ring reset", ring_out_valid, 1'b0);
       ring_armed = 1;
       ring_up_count = 0;
       ring_prev_valid = 0;
       ring_prev_up = 0;
       ring_res_valid[(R - 1) & 63] = 0;
-      expect_bit("ring_out_valid in ring reset", ring_out_valid, 1'b0);
       return;
     end
     if (!ring_armed)
@@ -1440,11 +1444,14 @@ module tb_elgafar_cre;
     rst_n = 1;
   endtask
 
-  task automatic ring_reset(int low_periods);
+  task automatic ring_reset(int low_periods, bit wait_up = 1);
     @(negedge ring_clk);
     ring_rst_n = 0;
     repeat (low_periods) @(negedge ring_clk);
     ring_rst_n = 1;
+    if (wait_up)
+      while (ring_up_count < 2)
+        @(negedge ring_clk);
   endtask
 
   // Store, CRC and index injections for the next checkpoint
@@ -1606,16 +1613,20 @@ module tb_elgafar_cre;
     end_edge = 12400;
     fe_set(FE_BURSTY, 9);
     fork
-      // accelerator: a checkpoint every 500 to 800 cycles, or on request
+      // accelerator: a checkpoint 200 to 350 cycles after the last, at once after a rollback, or on
+      // request, which keeps (P + D + R) * rate / (1 - rate) inside the log at 0.28 samples a cycle
       begin
         int S;
         int B;
         bit aborted;
         int wait_cycles;
+        int rollbacks_seen;
+        rollbacks_seen = 0;
         while (edge_no < end_edge - 600) begin
-          wait_cycles = rand_range(500, 800);
-          for (int c = 0; c < wait_cycles && !(acc_ckpt_request === 1'b1 && c > 50); c++)
+          wait_cycles = rand_range(200, 350);
+          for (int c = 0; c < wait_cycles && !(acc_ckpt_request === 1'b1 && c > 50) && cnt_rb == rollbacks_seen; c++)
             tick(1);
+          rollbacks_seen = cnt_rb;
           capture((rand_range(0, 4) == 0) ? 10 : 0, NONE, NONE, 4'b0000, aborted, S, B);
           if (aborted)
             note("checkpoint cut by an upset");
@@ -1757,12 +1768,15 @@ module tb_elgafar_cre;
     if (!aborted)
       fail("checkpoint with acc_cap_last on beat 100 was not aborted");
     wait_ready(20);
+    check_core_regs("acc_cap_last on beat 100");
     note("acc_cap_last on beat 0");
     capture(0, 0, NONE, 4'b0000, aborted, S, B);
     wait_ready(20);
+    check_core_regs("acc_cap_last on beat 0");
     note("acc_cap_last missing on beat 255");
     capture(0, 255, NONE, 4'b0000, aborted, S, B);
     wait_ready(20);
+    check_core_regs("acc_cap_last missing on beat 255");
     tick(50);
     rollback_now(4'b0001, U);
 
@@ -1907,6 +1921,24 @@ module tb_elgafar_cre;
       fail("samples replayed after an overflow during the restore");
     fe_set(FE_BURSTY, 9);
     tick(200);
+    checkpoint(S, B);
+    tick(100);
+
+    // a slow checkpoint whose own first sample is overwritten carries the mark through its commit
+    note("slow checkpoint overrun by its own samples");
+    fe_mode = FE_PERIODIC;
+    fe_period = 1;
+    capture(70, NONE, NONE, 4'b0000, aborted, S, B);
+    wait_ready(64);
+    fe_set(FE_BURSTY, 9);
+    note($sformatf("checkpoint from edge %0d committed at edge %0d", S, B + COMMIT_AFTER_LAST));
+    if (!ep_noreplay[cm_slot])
+      fail("slow checkpoint did not see its own first sample overwritten");
+    tick(100);
+    expect_bit("acc_ckpt_request after an overrun checkpoint", acc_ckpt_request, 1'b1);
+    rollback_now(4'b0001, U);
+    if (replays_in_rollback != 0)
+      fail("samples replayed from an overrun checkpoint");
     checkpoint(S, B);
     tick(100);
     check_core_regs("end of the log test");
@@ -2251,7 +2283,7 @@ module tb_elgafar_cre;
       end
     join
     note("ring frame at the first ring edge out of reset");
-    ring_reset(4);
+    ring_reset(4, 0);
     while (ring_up_count < 2)
       @(negedge ring_clk);
     ring_frame({1'b0, 1'b0, BLOCK_ID, 8'h00, 32'h0}, out_valid, out_data, 1);
