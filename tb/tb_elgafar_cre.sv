@@ -2638,6 +2638,7 @@ module tb_elgafar_cre;
     fe_counter = 9'(rand32());
     case (test_name)
       "basic":     test_basic();
+      "smoke":     test_basic();
       "workload":  test_workload();
       "upsets":    test_upsets();
       "commit":    test_commit();
