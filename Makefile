@@ -80,9 +80,9 @@ sim-checks:
 model-test:
 	python3 model/test_model.py
 
-# Lock, design description and testbench runs of the sign-off
+# Lock, design description, testbench runs, coverage and mutants of the sign-off
 function:
-	signoff run signoff/elgafar_cre.toml --only lock,design,bench --out $(BUILD)/signoff/ci-function
+	signoff run signoff/elgafar_cre.toml --only lock,design,bench,coverage,mutants --out $(BUILD)/signoff/ci-function
 
 # Everything CI runs
 ci:
