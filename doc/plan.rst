@@ -261,3 +261,43 @@ commits only on a full match; on a mismatch it discards the epoch, keeps the
 older one, and raises ``STATUS.verify_fail`` and ``COUNT_VERIFY``. It is
 delivered as a patch to the RTL and is placed and routed again in the same
 outline, with every pin and the keep-out unchanged.
+
+Base RTL freeze and outline
+---------------------------
+
+The base RTL is frozen at commit ``bd208d6``. Later RTL changes need a
+reason from a report, a review or a failing test, and the final drop comes
+as a patch on top of it.
+
+The outline is set from the standard-cell area of the routed base design,
+480,504 um2 (run 006, second pass), at 47% utilization, where utilization is
+the placed standard-cell area without fill, decap or tap over the core less
+the macros and the keep-out:
+
+.. list-table::
+   :header-rows: 1
+
+   * - quantity
+     - value
+   * - routed standard-cell area
+     - 480,504 um2
+   * - free area at 47%
+     - 1,022,349 um2
+   * - macros
+     - 893,783 um2
+   * - keep-out, a quarter of the die width by a quarter of its height
+     - 132,312 um2
+   * - core margins
+     - 10.08 um at the sides, 11.34 um at top and bottom
+   * - die
+     - 1656.96 x 1277.64 um (ratio 1.297, 2.117 mm2)
+   * - core
+     - 10.08 11.34 1646.88 1266.30 (3410 sites, 332 rows)
+   * - free area reached
+     - 1,028,023 um2, so the routed base design sits at 46.7%
+
+The final drop adds about 8% of logic, about 38,000 um2 at the routed
+density, which brings it to about 50.5% in the same outline. The die at
+47% is wider than the first synthesis gave (1605.60 x 1236.06 um), because
+scan, tie cells, the clock tree and repair added 36% to the synthesized
+area instead of the 20% that was allowed for.
