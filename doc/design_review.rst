@@ -38,14 +38,16 @@ protocol models by their file in ``model/murphi``.
      - ``acc_restore_error`` and ``acc_sample_error``. Either one fails the
        rollback and stops the replay, and a scrubber find marks the epoch
        not restorable.
-     - ``test=errors``, ``tests/unit``
+     - ``test=errors`` (one, two and three bad bits, CRC faults),
+       ``test=logerr`` (log entry errors, scrubber find), ``tests/unit``
    * - R3
      - An upset during verify (final revision) leaves the new epoch neither
        committed nor discarded.
      - medium
      - Every upset from the snapshot point up to the commit edge discards
        the new epoch.
-     - ``sequencer.m`` (final revision), ``test=upset`` on the final revision
+     - ``sequencer.m`` (final revision). The final revision's testbench
+       runs are written with the final drop.
    * - R4
      - One upset in the core reset synchronizer clears all three sequencer
        copies, and the committed epoch is lost without a report.
@@ -53,7 +55,7 @@ protocol models by their file in ``model/murphi``.
      - Three reset synchronizers, one per copy, placed apart, and the rest
        of the core takes their majority.
      - ``tests/unit`` (``tb_seq_reset``, which resets one copy's
-       synchronizer in every phase), ``test=reset_core`` and the floorplan
+       synchronizer in every phase), ``test=reset`` and the floorplan
        check (20 um separation)
    * - R5
      - A ring reset or a core reset in the middle of a control transfer
@@ -62,8 +64,9 @@ protocol models by their file in ``model/murphi``.
      - Holding register without reset, loaded only while request and
        acknowledge are low, and the core reloads the whole control image
        after its reset.
-     - ``test=reset_core``, ``test=reset_ring``, ``test=reset_random``,
-       ``test=ring``
+     - ``test=reset`` (a core reset in each cycle of a control write),
+       ``test=ringreset`` (a ring reset in each cycle of a control write,
+       from a random start state), ``test=ring``
    * - R6
      - A sample in the two pipeline stages at the snapshot goes only to the
        old epoch's log, so a restore of the new epoch replays from the wrong
@@ -72,29 +75,30 @@ protocol models by their file in ``model/murphi``.
      - The snapshot point is defined at ``acc_sample_*`` and the log is
        written from the delivered stream (interface, section Checkpoint
        capture).
-     - ``log_pipeline.m``, ``test=upset``
+     - ``log_pipeline.m``, ``test=log`` (samples at each edge from three
+       before to two after the snapshot point, then a rollback)
    * - R7
      - With one decoder, lane 1 of the first beat is one stage late, so the
        first restore word comes 9 cycles after the upset.
      - medium
      - With one decoder the lane 1 corrected word is registered directly in
        the output register.
-     - ``test=upset`` (``upset_to_restore_cycles`` with
-       ``RESTORE_DECODERS`` 1 and 2)
+     - ``test=basic`` (8 cycles with two decoders) and ``tests/decoders``
+       (one and two decoders)
    * - R8
      - A sample that arrives just before the last restore beat is not yet in
        the log macro when the replay reads it, which gives a replay gap of 2.
      - low
      - Bypass from the log write register into the replay path while the
        replay pointer meets the write pointer.
-     - ``log_pipeline.m``, ``test=upset`` (a sample in each of the last five
+     - ``log_pipeline.m``, ``test=log`` (a sample in each of the last five
        restore cycles)
    * - R9
      - After reset no epoch is committed, so an accelerator that checkpoints
        only on request never provides the first epoch.
      - low
      - ``acc_ckpt_request`` is 1 while no epoch is committed.
-     - ``test=reset_core``, ``test=smoke``
+     - ``test=reset``, ``test=basic``
    * - R10
      - Rotated log macros have horizontal supply pins parallel to the Metal5
        straps, so four macros are not connected to the grid.
@@ -130,7 +134,8 @@ protocol models by their file in ``model/murphi``.
      - medium
      - ``acc_rollback`` pulses at ``U + 2`` for every start, older beats are
        suppressed, and only a rising edge starts a rollback.
-     - ``sequencer.m``, ``test=upset``
+     - ``sequencer.m``, ``test=upsets`` (restarts, an upset held for 30
+       cycles, two bits together)
    * - S4
      - Synthesis can merge the voters and next-state logic of the three
        sequencer copies into one gate that feeds all three.
@@ -138,22 +143,23 @@ protocol models by their file in ``model/murphi``.
      - Each copy keeps its own hierarchy and logic through synthesis and
        layout, and a netlist check finds any gate that drives more than one
        copy.
-     - floorplan check (20 um separation). The netlist check is still to be
-       written.
+     - ``flow/checks/seq_copies.py`` on the placed netlist (in CI) and
+       the floorplan check (20 um separation)
    * - S5
      - Without a minimum reset length, a short core reset can complete a
        handshake that never happened.
      - medium
      - Both resets are held for at least 160 ns, and the core sends no
        request until its acknowledge synchronizer has refilled.
-     - ``test=reset_core``, ``test=reset_ring``, ``test=reset_random``
+     - ``test=reset``, ``test=ringreset`` (each reset at 160 ns, in each
+       cycle of a transfer)
    * - S6
      - The time tag's count, alignment and mismatch rule are undefined.
      - low
      - The tag counts samples, is loaded from the first ``fe_tag`` after
        reset, and a mismatch is flagged, counted and realigned. Samples are
        logged and delivered with their own ``fe_tag``.
-     - ``test=tag``, ``tests/unit``
+     - ``test=tag``
 
 The protocol models also found cases in the interface rules themselves. They
 are listed with their decisions in the models' README (section Design
