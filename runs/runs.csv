@@ -13,3 +13,4 @@ run,commit,stage,wns_ns,tns_ns,hold_ns,overflow,drc,area_um2,utilization_pct,cel
 006-first-route,c431e2f,route,-0.715,-4.16,0.045,14012,2848,490968,54.2,29799,router does not converge; sign-off FAIL: slack routing drc lvs antenna electrical crossings rtl and the bench runs
 006-first-route,7b9ed14,route,-0.150,-0.39,0.031,14861,6380,480504,53.0,,newer RTL; port buffers and two antenna rounds; sign-off slack and electrical only
 006-first-route,7b9ed14,grt,0.63,0.00,0.10,3994,,,,,trial: die 1830.24 x 1398.60 um (the plan's estimate); left in the 20 um and 40 um channels
+007-ci-flow,fbb1502,place,0.927,0.00,-0.655,,,450782,49.8,24818,frozen base RTL on the trial outline; CI on a clean checkout; placed netlist equivalent; early passes
