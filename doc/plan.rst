@@ -145,6 +145,17 @@ taken for two decoders, which is therefore the size built.
 A checkpoint commits six cycles after its last beat is accepted, 261 cycles
 after the snapshot point, within 256 + 16 = 272.
 
+Size
+----
+
+The first synthesis of the full RTL gave 20,418 cells (3,638 registers) and
+353,914 um2 of standard cells with two restore decoders. One decoder saves
+about 2,600 cells (17,096 synthesized), two give about 29,800 placed and
+routed cells with scan, the clock tree and repair (run 006), which is the
+nearest to the planned 29,000, and only two decoders meet the restore limit.
+``RESTORE_DECODERS`` is therefore 2. The frozen base RTL synthesizes to
+18,859 cells (3,899 registers).
+
 Log capacity
 ------------
 
