@@ -26,10 +26,13 @@ export ADDITIONAL_GDS = $(foreach m,$(MACROS),$(SRAM_DIR)/gds/$(m).gds)
 export CORNERS = slow fast
 
 # Floorplan
-# The outline is derived in the plan, section Floorplan. Both edges are
-# whole multiples of the site (0.48 um) and the row (3.78 um).
-export DIE_AREA = 0 0 1605.60 1236.06
-export CORE_AREA = 10.08 11.34 1595.52 1224.72
+# The outline follows from the standard-cell area planned for the routed
+# base revision at 47% utilization, as the plan's section Floorplan defines
+# it. The geometry script derives both edges as whole multiples of the site
+# (0.48 um) and the row (3.78 um) and places the macros from the same numbers.
+export PLANNED_CELL_AREA ?= 480000
+export DIE_AREA := $(shell PDK_ROOT=$(PDK_ROOT) PLANNED_CELL_AREA=$(PLANNED_CELL_AREA) tclsh $(FLOW_DIR)/geometry.tcl die)
+export CORE_AREA := $(shell PDK_ROOT=$(PDK_ROOT) PLANNED_CELL_AREA=$(PLANNED_CELL_AREA) tclsh $(FLOW_DIR)/geometry.tcl core)
 export FOOTPRINT_TCL = $(FLOW_DIR)/pins.tcl
 export LOAD_ADDITIONAL_FILES = 0
 export MAKE_TRACKS = $(FLOW_DIR)/tracks.tcl

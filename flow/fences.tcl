@@ -8,7 +8,7 @@ source [file join [file dirname [info script]] geometry.tcl]
 # particle strike cannot upset two of them, and the placer would otherwise
 # pull them together around their shared voters.
 set block [ord::get_db_block]
-set micron $geometry::micron
+set micron [expr {double([$block getDbUnitsPerMicron])}]
 set copy_area {0 0.0 1 0.0 2 0.0}
 set members {0 {} 1 {} 2 {}}
 foreach inst [$block getInsts] {
@@ -22,11 +22,11 @@ if {[llength [dict get $members 0]] == 0} {
     error "fences: no cells of u_seq.u_copy0 found"
 }
 
-# Size each fence for half density, side by side in the east part of band 1
-# There the copies sit below the upset pins and beside the log tag macros.
+# Size each fence for half density, side by side in the east part of band 0
+# There the copies sit between both lanes, the log and the index.
 set gap 40.0
-set bottom [expr {$geometry::lane1_low + 5.0}]
-set top [expr {$geometry::lane1_high - 5.0}]
+set bottom [expr {$geometry::band0_low + 5.0}]
+set top [expr {$geometry::band0_high - 5.0}]
 set height [expr {$top - $bottom}]
 set width [expr {max([tcl::mathfunc::max {*}[dict values $copy_area]] / 0.5 / $height, 30.0)}]
 set right [expr {$geometry::core_right - 10.0}]

@@ -37,40 +37,73 @@ if {[dict size $macro_of] != [dict size $expected]} {
     error "found [dict size $macro_of] of the [dict size $expected] macros"
 }
 
+# Check that the flow settings gave the die that the geometry derives
+set die [[ord::get_db_block] getDieArea]
+set micron [expr {double([[ord::get_db_block] getDbUnitsPerMicron])}]
+if {abs([$die xMax] / $micron - $geometry::die_width) > 0.01 || abs([$die yMax] / $micron - $geometry::die_height) > 0.01} {
+    error "die is [expr {[$die xMax] / $micron}] x [expr {[$die yMax] / $micron}] um, the geometry derives $geometry::die_width x $geometry::die_height"
+}
+
 # Place one macro and fix it
-# Pins up is MX, pins down R0. No macro is rotated, so the SRAMs' upright
+# Pins down is R0 and the macro stands on y, pins up is MX and its top
+# (the pin edge) lies at y. No macro is rotated, so the SRAMs' upright
 # Metal4 supply pins cross the Metal5 straps.
-proc put_macro {wrapper x y orientation} {
+proc put_macro {wrapper kind x y orientation} {
     upvar macro_of macro_of
+    if {$orientation eq "MX"} {
+        set y [expr {$y - [geometry::height $kind]}]
+    }
+    set y [expr {round($y / 0.005) * 0.005}]
+    set x [expr {round($x / 0.005) * 0.005}]
     place_macro -macro_name [dict get $macro_of $wrapper] -location [list $x $y] -orientation $orientation -exact
     puts [format "macro %-20s %-3s at %8.2f %8.2f" $wrapper $orientation $x $y]
 }
 
-# Lane 0: data and sample macros around band 0
-put_macro u_store_l0_e1_data $geometry::data_x [expr {$geometry::lane0_low - $geometry::data_height}] MX
-put_macro u_log_e1_sample $geometry::sample_x [expr {$geometry::lane0_low - $geometry::log_height}] MX
-put_macro u_store_l0_e0_data $geometry::data_x $geometry::lane0_high R0
-put_macro u_log_e0_sample $geometry::sample_x $geometry::lane0_high R0
+# North row: lane 1 epoch 0 data and the epoch 0 samples, pins down
+put_macro u_store_l1_e0_data data $geometry::data_x $geometry::north_y R0
+put_macro u_log_e0_sample sample $geometry::sample_x $geometry::north_y R0
 
-# Lane 1: data, check and tag macros around band 1
-put_macro u_store_l1_e1_data $geometry::data_x [expr {$geometry::lane1_low - $geometry::data_height}] MX
-put_macro u_store_l1_e1_check $geometry::check_x [expr {$geometry::lane1_low - $geometry::check_height}] MX
-put_macro u_log_e1_tag $geometry::tag_x [expr {$geometry::lane1_low - $geometry::log_height}] MX
-put_macro u_store_l1_e0_data $geometry::data_x $geometry::lane1_high R0
-put_macro u_store_l1_e0_check $geometry::check_x $geometry::lane1_high R0
-put_macro u_log_e0_tag $geometry::tag_x $geometry::lane1_high R0
+# Row 1: lane 1 epoch 1 data and check, epoch 0 tags, pins up
+put_macro u_store_l1_e1_data data $geometry::data_x $geometry::row1_top MX
+put_macro u_store_l1_e1_check check $geometry::middle_check_x $geometry::row1_top MX
+put_macro u_log_e0_tag tag $geometry::tag_x $geometry::row1_top MX
 
-# South: index pair beside the keep-out, lane 0 check pair at the east edge
-put_macro u_index_e1 $geometry::index_x $geometry::core_bottom MX
-put_macro u_index_e0 $geometry::index_x $geometry::index_e0_y R0
-put_macro u_store_l0_e1_check $geometry::south_check_x $geometry::core_bottom MX
-put_macro u_store_l0_e0_check $geometry::south_check_x $geometry::south_check_e0_y R0
+# Row 2: lane 0 epoch 0 data and check, epoch 1 tags, pins down
+put_macro u_store_l0_e0_data data $geometry::data_x $geometry::row2_y R0
+put_macro u_store_l0_e0_check check $geometry::middle_check_x $geometry::row2_y R0
+put_macro u_log_e1_tag tag $geometry::tag_x $geometry::row2_y R0
 
-puts [format "bands: lane 0 %.1f um, lane 1 %.1f um, index %.1f um, check %.1f um" \
-    $geometry::band0 $geometry::band1 $geometry::index_band $geometry::check_band]
-foreach {name value} [list "lane 0 band" $geometry::band0 "lane 1 band" $geometry::band1 \
-        "index band" $geometry::index_band "check band" $geometry::check_band] {
-    if {$value < 30.0} {
-        error "the $name is only [format %.1f $value] um high"
-    }
+# Row 3: lane 0 epoch 1 data and the epoch 1 samples, pins up
+put_macro u_store_l0_e1_data data $geometry::data_x $geometry::row3_top MX
+put_macro u_log_e1_sample sample $geometry::sample_x $geometry::row3_top MX
+
+# South: index pair around its band, the remaining check macros beside it
+# The check macros are taller than the index macros, so the upper one
+# stands with its top level with the index macro beside it.
+put_macro u_index_e1 index $geometry::index_x $geometry::index_band_low MX
+put_macro u_index_e0 index $geometry::index_x $geometry::index_e0_y R0
+put_macro u_store_l0_e1_check check $geometry::south_check_x \
+    [expr {$geometry::core_bottom + [geometry::height check]}] MX
+put_macro u_store_l1_e0_check check $geometry::south_check_x \
+    [expr {$geometry::index_e0_y + [geometry::height index] - [geometry::height check]}] R0
+
+puts [format "bands: lane 1 %.1f um, lane 0 %.1f um, index %.1f um; channels %.1f and %.1f um" \
+    [expr {$geometry::band1_high - $geometry::band1_low}] [expr {$geometry::band0_high - $geometry::band0_low}] \
+    [expr {$geometry::index_band_high - $geometry::index_band_low}] \
+    [expr {$geometry::west_channel_right - $geometry::west_channel_left}] \
+    [expr {$geometry::east_channel_right - $geometry::east_channel_left}]]
+
+# Keep the channels through the macro rows for routing
+# Soft blockages keep global placement out of them, so that the placer does
+# not fill the only vertical tracks across a row. Legalization may still use
+# them for buffers.
+proc soft_blockage {x1 y1 x2 y2} {
+    set micron [expr {double([[ord::get_db_block] getDbUnitsPerMicron])}]
+    set blockage [odb::dbBlockage_create [ord::get_db_block] [expr {int($x1 * $micron)}] [expr {int($y1 * $micron)}] \
+        [expr {int($x2 * $micron)}] [expr {int($y2 * $micron)}]]
+    $blockage setSoft
+    puts [format "channel %.1f %.1f %.1f %.1f kept for routing" $x1 $y1 $x2 $y2]
 }
+soft_blockage $geometry::west_channel_left $geometry::row2_y $geometry::west_channel_right $geometry::row1_top
+soft_blockage $geometry::east_channel_left $geometry::row2_y $geometry::east_channel_right $geometry::row1_top
+soft_blockage $geometry::west_channel_left $geometry::row3_y $geometry::west_channel_right $geometry::row3_top
