@@ -222,6 +222,48 @@ if {!$misplaced} {
     pass "$pins signal pins on their edges, on Metal2 to Metal5, supply pins on TopMetal1"
 }
 
+# Pins reach logic without crossing a macro
+# The strip from each signal pin 60 um into the die must be free of macros,
+# so that the pin faces a band or a channel.
+set depth [expr {int(60.0 * $micron)}]
+set macro_boxes {}
+foreach inst [$block getInsts] {
+    if {[[$inst getMaster] isBlock]} {
+        lappend macro_boxes $inst
+    }
+}
+set blocked 0
+foreach bterm [$block getBTerms] {
+    if {[$bterm getSigType] in {POWER GROUND}} {
+        continue
+    }
+    set box [$bterm getBBox]
+    set x [expr {([$box xMin] + [$box xMax]) / 2}]
+    set y [expr {([$box yMin] + [$box yMax]) / 2}]
+    if {[$box xMin] == [$die xMin]} {
+        set strip [list 0 $y $depth $y]
+    } elseif {[$box xMax] == [$die xMax]} {
+        set strip [list [expr {[$die xMax] - $depth}] $y [$die xMax] $y]
+    } elseif {[$box yMin] == [$die yMin]} {
+        set strip [list $x 0 $x $depth]
+    } else {
+        set strip [list $x [expr {[$die yMax] - $depth}] $x [$die yMax]]
+    }
+    lassign $strip x1 y1 x2 y2
+    foreach inst $macro_boxes {
+        set macro [$inst getBBox]
+        if {$x1 <= [$macro xMax] && $x2 >= [$macro xMin] && $y1 <= [$macro yMax] && $y2 >= [$macro yMin]} {
+            incr blocked
+            if {$blocked <= 5} {
+                fail "pin [$bterm getName] faces macro [$inst getName] within 60 um"
+            }
+        }
+    }
+}
+if {!$blocked} {
+    pass "every signal pin faces a band or a channel for 60 um"
+}
+
 # Macros: orientation, grid, core and spacing
 set macros {}
 foreach inst [$block getInsts] {
