@@ -14,3 +14,7 @@ run,commit,stage,wns_ns,tns_ns,hold_ns,overflow,drc,area_um2,utilization_pct,cel
 006-first-route,7b9ed14,route,-0.150,-0.39,0.031,14861,6380,480504,53.0,,newer RTL; port buffers and two antenna rounds; sign-off slack and electrical only
 006-first-route,7b9ed14,grt,0.63,0.00,0.10,3994,,,,,trial: die 1830.24 x 1398.60 um (the plan's estimate); left in the 20 um and 40 um channels
 007-ci-flow,fbb1502,place,0.927,0.00,-0.655,,,450782,49.8,24818,frozen base RTL on the trial outline; CI on a clean checkout; placed netlist equivalent; early passes
+008-macro-floorplan,d53aef4,grt,0.02,0.00,0.10,13114,,449456,43.7,24968,fp1: die 1656.48 x 1277.64 um from 480000 um2 planned; lane rows shared with the log macros; south strip cut at load 1.52; WNS after the tree
+008-macro-floorplan,d53aef4,grt,0.31,0.00,0.10,6051,,447850,35.0,24845,trial fp2: fp1 on a die of 1759.68 x 1357.02 um (600000 um2 planned); south strip left
+008-macro-floorplan,d53aef4,place,,,,,,,,,trial fp3: region for the ring and crossing units over most of the die; placement stopped over 100%
+008-macro-floorplan,d53aef4,grt,-0.35,-2.15,0.06,31039,,,,,trial fp4: south strip fenced for the index alone; lane 1 epoch 0 check in row 2
