@@ -297,15 +297,19 @@ the macros and the keep-out:
    * - macros
      - 893,783 um2
    * - keep-out, a quarter of the die width by a quarter of its height
-     - 132,312 um2
+     - 132,274 um2
    * - core margins
      - 10.08 um at the sides, 11.34 um at top and bottom
-   * - die
-     - 1656.96 x 1277.64 um (ratio 1.297, 2.117 mm2)
+   * - die, the smallest of ratio 1.3 on whole sites and rows
+     - 1656.48 x 1277.64 um (2.116 mm2)
    * - core
-     - 10.08 11.34 1646.88 1266.30 (3410 sites, 332 rows)
+     - 10.08 11.34 1646.40 1266.30 (3409 sites, 332 rows)
    * - free area reached
-     - 1,028,023 um2, so the routed base design sits at 46.7%
+     - 1,027,428 um2, so the routed base design sits at 46.8%
+
+The flow derives the die and core from the one figure
+``PLANNED_CELL_AREA`` in the flow settings, set to the routed cell area
+above.
 
 The final drop adds about 8% of logic, about 38,000 um2 at the routed
 density, which brings it to about 50.5% in the same outline. The die at

@@ -30,7 +30,7 @@ export CORNERS = slow fast
 # base revision at 47% utilization, as the plan's section Floorplan defines
 # it. The geometry script derives both edges as whole multiples of the site
 # (0.48 um) and the row (3.78 um) and places the macros from the same numbers.
-export PLANNED_CELL_AREA ?= 480000
+export PLANNED_CELL_AREA ?= 480504
 export DIE_AREA := $(shell PDK_ROOT=$(PDK_ROOT) PLANNED_CELL_AREA=$(PLANNED_CELL_AREA) tclsh $(FLOW_DIR)/geometry.tcl die)
 export CORE_AREA := $(shell PDK_ROOT=$(PDK_ROOT) PLANNED_CELL_AREA=$(PLANNED_CELL_AREA) tclsh $(FLOW_DIR)/geometry.tcl core)
 export FOOTPRINT_TCL = $(FLOW_DIR)/pins.tcl
