@@ -33,6 +33,7 @@ MACRO_LIBS = $(foreach m,1P_256x64 1P_256x16 1P_64x64 2P_256x32 2P_256x16,$(PDK_
 
 FLOORPLAN_INPUTS = flow/config.mk flow/geometry.tcl flow/pins.tcl flow/tracks.tcl \
     flow/fastroute.tcl flow/floorplan.tcl flow/macro_place.tcl flow/rows.tcl flow/pdn.tcl \
+    flow/fences.tcl \
     tools/flow.mk
 PLACE_INPUTS = flow/scan_stitch.tcl flow/place_repair.tcl flow/report_place.tcl tools/views.tcl
 
