@@ -73,6 +73,7 @@ sim-checks:
 	SCAN_BUILD=$(BUILD)/simchecks/scan tests/scan/run.sh $(SCAN_NETLIST) || status=1; \
 	XPROP_BUILD=$(BUILD)/simchecks/xprop XPROP_NETLIST=$(XPROP_NETLIST) tests/xprop/run.sh || status=1; \
 	UNIT_SIMULATOR=tools/sim.sh UNIT_BUILD=$(BUILD)/simchecks/unit tests/unit/run.sh seq_reset || status=1; \
+	tests/decoders/run.sh --build $(BUILD)/decoders || status=1; \
 	if [ $$status -eq 0 ]; then echo "SIM CHECKS PASS"; else echo "SIM CHECKS FAIL"; fi; \
 	exit $$status
 
