@@ -5,13 +5,14 @@
 # those pins from Metal2. TopMetal1 holds the grid and TopMetal2 is the chip's.
 set_routing_layers -signal Metal2-Metal5 -clock Metal2-Metal5
 
-# Keep capacity in hand on the crowded lower layers
-# Detailed routing spends most of its time on a full Metal2, which also
-# carries every pin access, so global routing leaves a large share of it
-# and of Metal3 free. The placement keeps its own, flatter setting.
-set_global_routing_layer_adjustment Metal2 0.65
-set_global_routing_layer_adjustment Metal3 0.5
-set_global_routing_layer_adjustment Metal4-Metal5 0.15
+# Keep capacity in hand on the lower layers
+# Metal2 also carries every pin access, so global routing leaves 30% of it
+# and of Metal3 free, and 10% of the upper pair. The vertical tracks in the
+# gaps of the macro rows limit the route, and the earlier 0.65 on Metal2
+# left only a third of them. The placement keeps its own setting.
+set_global_routing_layer_adjustment Metal2 0.3
+set_global_routing_layer_adjustment Metal3 0.3
+set_global_routing_layer_adjustment Metal4-Metal5 0.1
 
 # Buffer each input port that reaches logic directly
 # Sign-off wants a buffer at every port that switches, and setup repair
