@@ -18,3 +18,4 @@ run,commit,stage,wns_ns,tns_ns,hold_ns,overflow,drc,area_um2,utilization_pct,cel
 008-macro-floorplan,d53aef4,grt,0.31,0.00,0.10,6051,,447850,35.0,24845,trial fp2: fp1 on a die of 1759.68 x 1357.02 um (600000 um2 planned); south strip left
 008-macro-floorplan,d53aef4,place,,,,,,,,,trial fp3: region for the ring and crossing units over most of the die; placement stopped over 100%
 008-macro-floorplan,d53aef4,grt,-0.35,-2.15,0.06,31039,,,,,trial fp4: south strip fenced for the index alone; lane 1 epoch 0 check in row 2
+010-clean-signoff,11d0bd6,route,-0.086,-0.107,0.070,,6055,485615,53.6,27578,make signoff from a clean checkout on the run 006 floorplan (trial outline); SIGNOFF FAIL on stale pending rows only; routing drc lvs slack electrical mutants open; ir 0.085%; power 35.2 mW
