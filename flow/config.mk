@@ -52,7 +52,10 @@ export IO_PLACER_H = Metal3
 export IO_PLACER_V = Metal2
 
 # Placement
-export PLACE_DENSITY = 0.62
+# A high target density keeps each unit's cells beside its own macros and
+# pins. At 0.62 the placer spread lane 0 logic into the south strip, and
+# its nets crossed row 3 through the one channel there.
+export PLACE_DENSITY = 0.85
 export GPL_TIMING_DRIVEN = 1
 export GPL_ROUTABILITY_DRIVEN = 1
 export POST_GLOBAL_PLACE_TCL = $(FLOW_DIR)/scan_stitch.tcl

@@ -78,18 +78,24 @@ put_macro u_store_l0_e1_data data $geometry::data_x $geometry::row3_top MX
 put_macro u_log_e1_sample sample $geometry::sample_x $geometry::row3_top MX
 
 # South: index pair around its band, the remaining check macros beside it
-# The check macros are taller than the index macros, so the upper one
-# stands with its top level with the index macro beside it.
+# The upper index macro stands 64 um below row 3, because the nets from
+# the strip to lane 0 run west under row 3 and a 23 um channel there held
+# about 900 tracks of overflow. The check macros are taller than the index
+# macros, so the upper one stands with its top level with the index macro
+# beside it, or higher where that would bring it within 20 um of the lower.
+set index_channel 64.0
+set index_e0_y [geometry::row_down [expr {$geometry::row3_y - $index_channel - [geometry::height index]}]]
+set lower_check_top [expr {$geometry::core_bottom + [geometry::height check]}]
+set upper_check_y [expr {max($index_e0_y + [geometry::height index] - [geometry::height check],
+    [geometry::row_up [expr {$lower_check_top + $geometry::back_gap}]])}]
 put_macro u_index_e1 index $geometry::index_x $geometry::index_band_low MX
-put_macro u_index_e0 index $geometry::index_x $geometry::index_e0_y R0
-put_macro u_store_l0_e1_check check $geometry::south_check_x \
-    [expr {$geometry::core_bottom + [geometry::height check]}] MX
-put_macro u_store_l1_e0_check check $geometry::south_check_x \
-    [expr {$geometry::index_e0_y + [geometry::height index] - [geometry::height check]}] R0
+put_macro u_index_e0 index $geometry::index_x $index_e0_y R0
+put_macro u_store_l0_e1_check check $geometry::south_check_x $lower_check_top MX
+put_macro u_store_l1_e0_check check $geometry::south_check_x $upper_check_y R0
 
 puts [format "bands: lane 1 %.1f um, lane 0 %.1f um, index %.1f um; channels %.1f and %.1f um" \
     [expr {$geometry::band1_high - $geometry::band1_low}] [expr {$geometry::band0_high - $geometry::band0_low}] \
-    [expr {$geometry::index_band_high - $geometry::index_band_low}] \
+    [expr {$index_e0_y - $geometry::index_band_low}] \
     [expr {$geometry::west_channel_right - $geometry::west_channel_left}] \
     [expr {$geometry::east_channel_right - $geometry::east_channel_left}]]
 
