@@ -19,3 +19,18 @@ run,commit,stage,wns_ns,tns_ns,hold_ns,overflow,drc,area_um2,utilization_pct,cel
 008-macro-floorplan,d53aef4,place,,,,,,,,,trial fp3: region for the ring and crossing units over most of the die; placement stopped over 100%
 008-macro-floorplan,d53aef4,grt,-0.35,-2.15,0.06,31039,,,,,trial fp4: south strip fenced for the index alone; lane 1 epoch 0 check in row 2
 010-clean-signoff,11d0bd6,route,-0.086,-0.107,0.070,,6055,485615,53.6,27578,make signoff from a clean checkout on the run 006 floorplan (trial outline); SIGNOFF FAIL on stale pending rows only; routing drc lvs slack electrical mutants open; ir 0.085%; power 35.2 mW
+009-placement-density,58f7493,grt,0.02,0.00,0.10,8381,,449456,43.7,24968,trial fp6: fp1 with global-route adjustments 0.3 on Metal2 and 0.1 on Metal4
+009-placement-density,58f7493,grt,0.02,0.00,0.10,5820,,449456,43.7,24968,trial fp7: fp6 with 0.3 on Metal3 and 0.1 on Metal5
+009-placement-density,58f7493,grt,0.02,0.00,0.10,1988,,449456,43.7,24968,trial fp11: no layer adjustment (a bound only)
+009-placement-density,58f7493,grt,0.13,0.00,0.10,37858,,460738,44.8,26198,trial fp8: region for u_ring u_cdc u_status at 0.60 full in band 0; strip cut 954 nets
+009-placement-density,58f7493,grt,0.17,0.00,0.10,42019,,457095,44.5,25698,trial fp9: region for u_cdc alone at 0.60 full; strip cut 1028 nets
+009-placement-density,58f7493,grt,-0.34,-7.54,0.10,26470,,457245,44.5,25655,trial fp10: ring region at 0.90 full; strip cut 903 nets
+009-placement-density,092fc45,grt,0.20,0.00,0.10,4060,,448218,43.6,24893,trial fp12: fp7 at placement density 0.75
+009-placement-density,092fc45,grt,0.21,0.00,0.10,2041,,447161,43.5,24753,trial fp13: fp7 at density 0.85; route finishes with +0.34 ns
+009-placement-density,092fc45,grt,0.93,0.00,0.10,2584,,446455,43.5,24695,trial fp14: fp7 at density 0.95
+009-placement-density,092fc45,grt,0.66,0.00,0.10,1449,,447077,43.5,24741,trial fp15: fp13 with the upper index and check macros 20 um lower
+009-placement-density,092fc45,grt,0.42,0.00,0.10,309,,445813,43.4,24657,trial fp16: fp13 with 64 um under row 3; south checks 12 um apart; +0.38 ns at global route
+009-placement-density,092fc45,route,0.38,0.00,0.10,309,23,445813,43.4,24657,trial fp17: fp16 routed; signal nets clean; 23 violations on VDD beside the south check macros
+009-placement-density,8c0a552,route,0.33,0.00,0.10,519,10,445334,43.3,24617,fp18: committed settings on run 008's netlist; signal nets clean; 10 violations on VDD at x 1276 um; WNS at global route
+009-placement-density,8c0a552,route,-0.67,-25.16,0.08,2124,10,447482,43.6,24614,committed settings on the current netlist after a clean rebuild; WNS at global route; signal nets clean
+009-placement-density,8c0a552,grt,0.82,0.00,0.10,3422,,446537,43.5,24535,trial fp20: current netlist at density 0.92
