@@ -34,3 +34,4 @@ run,commit,stage,wns_ns,tns_ns,hold_ns,overflow,drc,area_um2,utilization_pct,cel
 009-placement-density,8c0a552,route,0.33,0.00,0.10,519,10,445334,43.3,24617,fp18: committed settings on run 008's netlist; signal nets clean; 10 violations on VDD at x 1276 um; WNS at global route
 009-placement-density,8c0a552,route,-0.67,-25.16,0.08,2124,10,447482,43.6,24614,committed settings on the current netlist after a clean rebuild; WNS at global route; signal nets clean
 009-placement-density,8c0a552,grt,0.82,0.00,0.10,3422,,446537,43.5,24535,trial fp20: current netlist at density 0.92
+012-ci-flow,615ba54,place,1.198,0.00,-0.663,,,447482,43.6,24614,frozen RTL on the frozen outline with the floorplan of run 009; CI on a clean checkout green; placed netlist equivalent; early passes
