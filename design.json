@@ -49,7 +49,8 @@
       "+test=reset +seed=8",
       "+test=ringreset +seed=9 +verilator+rand+reset+2 +verilator+seed+9",
       "+test=tag +seed=10",
-      "+test=ring +seed=11"
+      "+test=ring +seed=11",
+      "+test=ecc +seed=12"
     ]
   },
   "spec": "doc/interface.rst",

@@ -28,6 +28,7 @@ runs=(
   "+test=ringreset +seed=9 +verilator+rand+reset+2 +verilator+seed+9"
   "+test=tag +seed=10"
   "+test=ring +seed=11"
+  "+test=ecc +seed=12"
 )
 
 only=()

@@ -2124,6 +2124,239 @@ module tb_elgafar_cre;
     settle();
   endtask
 
+  // Injection plan of one checkpoint, in beat order
+  int plan_beat [$];
+  int plan_target [$];
+  int plan_kind [$];
+  int plan_lane [$];
+  int plan_word [$];
+  logic [63:0] plan_data [$];
+  logic [15:0] plan_check [$];
+
+  // Store errors to inject, each a lane and one or two codeword bits (0 to 63 data, 64 to 78 the
+  // check field), with NONE as the second bit of a single error
+  int err_lane [$];
+  int err_first [$];
+  int err_second [$];
+
+  // Arm one injection, writing only the mask registers that change
+  task automatic arm_injection(int target, int lane, int word, logic [63:0] mask_data, logic [15:0] mask_check);
+    if (shadow[REG_MASK_LO] !== mask_data[31:0])
+      ring_write(REG_MASK_LO, mask_data[31:0]);
+    if (shadow[REG_MASK_HI] !== mask_data[63:32])
+      ring_write(REG_MASK_HI, mask_data[63:32]);
+    if (shadow[REG_MASK_CHECK] !== {16'h0, mask_check})
+      ring_write(REG_MASK_CHECK, {16'h0, mask_check});
+    ring_write(REG_INJECT, {16'h0, word[7:0], 4'b0000, lane[0], target[1:0], 1'b1});
+    tick(CONTROL_SETTLE);
+  endtask
+
+  // Checkpoint that pauses before each planned beat to arm its injection
+  task automatic capture_planned(output int S);
+    int k;
+    int n;
+    int waited;
+    k = 0;
+    n = 0;
+    waited = 0;
+    S = NONE;
+    while (k < 256) begin
+      @(negedge clk);
+      if (n < plan_beat.size() && plan_beat[n] == k) begin
+        acc_cap_valid = 0;
+        model_inject(plan_kind[n], plan_lane[n], (plan_target[n] == 2) ? plan_word[n] - 1 : plan_word[n],
+                     plan_data[n]);
+        arm_injection(plan_target[n], plan_lane[n], plan_word[n], plan_data[n], plan_check[n]);
+        n++;
+      end else if (acc_cap_ready === 1'b1) begin
+        acc_cap_valid = 1;
+        acc_cap_data = rand128();
+        acc_cap_last = (k == 255);
+        if (k == 0)
+          S = edge_no + 1;
+        k++;
+      end else begin
+        acc_cap_valid = 0;
+        if (k > 0) begin
+          fail($sformatf("acc_cap_ready fell at beat %0d of a checkpoint with injections", k));
+          break;
+        end
+        waited++;
+        if (waited > 4000) begin
+          fail("acc_cap_ready never rose for a checkpoint with injections");
+          break;
+        end
+      end
+    end
+    @(negedge clk);
+    acc_cap_valid = 0;
+    acc_cap_last = 0;
+  endtask
+
+  // Flip one codeword bit in the store masks
+  function automatic void flip_codeword_bit(int position, inout logic [63:0] mask_data, inout logic [15:0] mask_check);
+    if (position < 64)
+      mask_data[position] = 1'b1;
+    else
+      mask_check[position - 64] = 1'b1;
+  endfunction
+
+  // Every single-bit error of both lanes in random order, then random double-bit errors
+  task automatic make_error_list(int doubles);
+    int order [$];
+    int pick;
+    int other;
+    for (int n = 0; n < 2 * 79; n++)
+      order.push_back(n);
+    while (order.size() > 0) begin
+      pick = rand_range(0, order.size() - 1);
+      err_lane.push_back(order[pick] / 79);
+      err_first.push_back(order[pick] % 79);
+      err_second.push_back(NONE);
+      order.delete(pick);
+    end
+    for (int n = 0; n < doubles; n++) begin
+      pick = rand_range(0, 78);
+      do
+        other = rand_range(0, 78);
+      while (other == pick);
+      err_lane.push_back(rand_range(0, 1));
+      err_first.push_back(pick);
+      err_second.push_back(other);
+    end
+  endtask
+
+  // Plan the next errors of the list on distinct words, with one index record error
+  task automatic make_plan(int count, int record, inout int next_error);
+    int entry_at [256];
+    int kind [$];
+    int lane [$];
+    int word [$];
+    int target [$];
+    logic [63:0] data [$];
+    logic [15:0] check [$];
+    int record_beat;
+    int beat;
+    logic [63:0] mask_data;
+    logic [15:0] mask_check;
+    plan_beat.delete();
+    plan_target.delete();
+    plan_kind.delete();
+    plan_lane.delete();
+    plan_word.delete();
+    plan_data.delete();
+    plan_check.delete();
+    foreach (entry_at[w])
+      entry_at[w] = NONE;
+
+    // one bit of a segment record, armed just before the segment's last beat
+    record_beat = ((record - 1) % 8) * 32 + 31;
+    entry_at[record_beat] = 0;
+    kind.push_back(INJ_RECORD_CORR);
+    lane.push_back((record - 1) / 8);
+    word.push_back(record);
+    target.push_back(2);
+    data.push_back(64'h1 << rand_range(0, 63));
+    check.push_back(16'h0);
+
+    // store errors on free words
+    for (int n = 0; n < count && next_error < err_lane.size(); n++) begin
+      do
+        beat = rand_range(0, 255);
+      while (entry_at[beat] != NONE);
+      entry_at[beat] = kind.size();
+      mask_data = 64'h0;
+      mask_check = 16'h0;
+      flip_codeword_bit(err_first[next_error], mask_data, mask_check);
+      if (err_second[next_error] != NONE)
+        flip_codeword_bit(err_second[next_error], mask_data, mask_check);
+      kind.push_back(INJ_CORR);
+      lane.push_back(err_lane[next_error]);
+      word.push_back(beat);
+      target.push_back(0);
+      data.push_back(mask_data);
+      check.push_back(mask_check);
+      next_error++;
+    end
+
+    // beat order
+    foreach (entry_at[w]) begin
+      if (entry_at[w] != NONE) begin
+        plan_beat.push_back(w);
+        plan_target.push_back(target[entry_at[w]]);
+        plan_kind.push_back(kind[entry_at[w]]);
+        plan_lane.push_back(lane[entry_at[w]]);
+        plan_word.push_back(word[entry_at[w]]);
+        plan_data.push_back(data[entry_at[w]]);
+        plan_check.push_back(check[entry_at[w]]);
+      end
+    end
+  endtask
+
+  task automatic test_ecc();
+    int S;
+    int B;
+    int U;
+    int next_error;
+    int round;
+    int scrubbed;
+    int records [16];
+    int pick;
+    int swap;
+    bench_start();
+    fe_set(FE_OFF, 0);
+    ring_write(REG_CONTROL, 32'h1);
+    ring_write(REG_SCRUB_INTERVAL, 32'h0);
+    settle();
+    make_error_list(64);
+    for (int r = 0; r < 16; r++)
+      records[r] = r + 1;
+    for (int r = 15; r > 0; r--) begin
+      pick = rand_range(0, r);
+      swap = records[r];
+      records[r] = records[pick];
+      records[pick] = swap;
+    end
+    note($sformatf("%0d store errors to inject", err_lane.size()));
+
+    next_error = 0;
+    round = 0;
+    while (next_error < err_lane.size()) begin
+      make_plan(28, records[round % 16], next_error);
+      note($sformatf("checkpoint %0d with %0d injections, index record %0d", round, plan_beat.size(),
+                     records[round % 16]));
+      capture_planned(S);
+      wait_ready(64);
+
+      // every other epoch is scrubbed first, so the restore reads the written-back words
+      if (round % 2 == 1) begin
+        note("scrubbing at SCRUB_INTERVAL 0");
+        ring_write(REG_CONTROL, 32'h3);
+        tick(1200);
+        ring_write(REG_CONTROL, 32'h1);
+        settle();
+        scrubbed = 0;
+        for (int w = 0; w < 256; w++) begin
+          for (int l = 0; l < 2; l++) begin
+            if (ep_corr[cm_slot][w][l]) begin
+              scrubbed++;
+              ep_corr[cm_slot][w][l] = 0;
+            end
+          end
+        end
+        cnt_scrub_corr += scrubbed;
+        check_core_regs($sformatf("scrubber after checkpoint %0d", round));
+      end
+
+      rollback_now(4'b0001 << (round % 4), U);
+      check_core_regs($sformatf("restore of checkpoint %0d", round));
+      round++;
+    end
+    ring_write(REG_SCRUB_INTERVAL, 32'h40);
+    ring_write(REG_CONTROL, 32'h3);
+    settle();
+  endtask
+
   // Core reset at a given offset from a CONTROL write, then check the reloaded image
   task automatic reset_during_write(int offset, logic [31:0] control, bit ring_side);
     int frame_edge;
@@ -2649,6 +2882,7 @@ module tb_elgafar_cre;
       "ringreset": test_ringreset();
       "tag":       test_tag();
       "ring":      test_ring();
+      "ecc":       test_ecc();
       default: fail($sformatf("unknown test %s", test_name));
     endcase
     finish_run();
