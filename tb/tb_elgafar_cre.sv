@@ -1658,7 +1658,7 @@ module tb_elgafar_cre;
     int U;
     int U2;
     bit aborted;
-    int offsets [4] = '{58, 2, 5, 263};
+    int offsets [8] = '{58, 2, 5, 259, 260, 261, 262, 263};
     int beats [4] = '{0, 1, 100, 255};
     bench_start();
     fe_set(FE_BURSTY, 12);
@@ -2636,6 +2636,90 @@ module tb_elgafar_cre;
     check_core_regs("after clearing the status");
   endtask
 
+  // Read COUNT_ROLLBACK at every ring edge while restarts of a marked epoch fail until the failure
+  // count reaches failures, then clear it. Every read must come from one core cycle: neither half
+  // falls, neither runs ahead of the rollbacks seen, no more rollbacks have failed than started, and
+  // once the clear has shown, the register stays 0.
+  task automatic watch_failure_counts(int failures);
+    bit sent [64];
+    bit clear_request;
+    bit clear_sent;
+    bit cleared;
+    bit stop;
+    int checked;
+    logic [15:0] last_started;
+    logic [15:0] last_failed;
+    foreach (sent[n])
+      sent[n] = 0;
+    clear_request = 0;
+    clear_sent = 0;
+    cleared = 0;
+    stop = 0;
+    checked = 0;
+    last_started = 16'h0;
+    last_failed = 16'h0;
+    fork
+      begin
+        int U;
+        while (cnt_rbfail < failures) begin
+          @(negedge clk);
+          U = edge_no + 2;
+          upset_at(U, 4'b0001 << rand_range(0, 3), 1);
+          wait_edge(U + rand_range(9, 14));
+        end
+        wait_rollback_done();
+        clear_request = 1;
+        wait (clear_sent);
+        tick(CONTROL_SETTLE + 40);
+        stop = 1;
+      end
+      begin
+        int R;
+        logic [31:0] value;
+        for (int tail = 0; tail < 3; ) begin
+          @(negedge ring_clk);
+          R = ring_edge_no - 1;
+          if (sent[R & 63]) begin
+            sent[R & 63] = 0;
+            value = ring_res_data[R & 63][31:0];
+            checked++;
+            if (clear_sent && value == 32'h0) begin
+              cleared = 1;
+            end else if (cleared) begin
+              fail($sformatf("COUNT_ROLLBACK is %h after the clear command showed", value));
+            end else begin
+              if (value[15:0] < last_started || value[31:16] < last_failed)
+                fail($sformatf("COUNT_ROLLBACK went from %h to %h", {last_failed, last_started}, value));
+              if (value[31:16] > value[15:0])
+                fail($sformatf("COUNT_ROLLBACK %h shows more failed rollbacks than started", value));
+              if (value[15:0] > cnt_rb || value[31:16] > cnt_rbfail)
+                fail($sformatf("COUNT_ROLLBACK %h is ahead of %0d rollbacks and %0d failures", value, cnt_rb,
+                               cnt_rbfail));
+              last_started = value[15:0];
+              last_failed = value[31:16];
+            end
+          end
+          if (stop) begin
+            ring_in_valid = 0;
+            tail++;
+          end else if (clear_request && !clear_sent) begin
+            ring_in_valid = 1;
+            ring_in_data = {1'b1, 1'b0, BLOCK_ID, 8'(REG_COMMAND), 32'h2};
+            clear_sent = 1;
+          end else begin
+            ring_in_valid = 1;
+            ring_in_data = {1'b0, 1'b0, BLOCK_ID, 8'(REG_COUNT_ROLLBACK), 32'h0};
+            sent[(ring_edge_no + 1) & 63] = 1;
+          end
+        end
+      end
+    join
+    if (!cleared)
+      fail("COUNT_ROLLBACK did not clear");
+    model_clear_status();
+    note($sformatf("%0d reads of COUNT_ROLLBACK up to %0d failed rollbacks and the clear", checked, failures));
+  endtask
+
   task automatic test_ring();
     int S;
     int B;
@@ -2725,6 +2809,16 @@ module tb_elgafar_cre;
     settle();
     checkpoint(S, B);
     check_core_regs("idle abort command");
+
+    note("failed rollback counts read at every ring edge");
+    fe_set(FE_OFF, 0);
+    for (int n = 0; n < 520; n++)
+      fe_sched[edge_no + 5 + n] = 1;
+    tick(560);
+    clear_status();
+    watch_failure_counts(6200);
+    check_core_regs("failed rollback count");
+    fe_set(FE_BURSTY, 9);
 
     note("clear command");
     clear_status();
