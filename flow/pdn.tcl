@@ -15,9 +15,13 @@ set_voltage_domain -name CORE -power VDD -ground VSS
 # from TopMetal2. TopMetal2 itself is left to the chip. The rails join the
 # TopMetal1 straps by stacked vias. Metal5 runs parallel to the rails, so
 # its straps serve only the SRAMs below.
+# The offset keeps every TopMetal1 strap at least 4 um clear of each macro
+# edge. At 20 um a VDD strap crossed the west edge of the south check macros,
+# the SRAM grid ran its Metal5 straps out under it, and their vias met the
+# stacked vias of the rails there (TopVia1 cuts and Metal5 spacing).
 define_pdn_grid -name core -voltage_domains CORE -pins TopMetal1
 add_pdn_stripe -grid core -layer Metal1 -width 0.44 -followpins
-add_pdn_stripe -grid core -layer TopMetal1 -width 4.0 -pitch 75.6 -offset 20.0
+add_pdn_stripe -grid core -layer TopMetal1 -width 4.0 -pitch 75.6 -offset 13.0
 add_pdn_connect -grid core -layers {Metal1 TopMetal1}
 
 # SRAM grid
