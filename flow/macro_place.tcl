@@ -78,12 +78,14 @@ put_macro u_store_l0_e1_data data $geometry::data_x $geometry::row3_top MX
 put_macro u_log_e1_sample sample $geometry::sample_x $geometry::row3_top MX
 
 # South: index pair around its band, the remaining check macros beside it
-# The upper index macro stands 64 um below row 3, because the nets from
-# the strip to lane 0 run west under row 3 and a 23 um channel there held
-# about 900 tracks of overflow. The check macros are taller than the index
-# macros, so the upper one stands with its top level with the index macro
-# beside it, or higher where that would bring it within 20 um of the lower.
-set index_channel 64.0
+# The upper index macro stands 96 um below row 3, because the nets from
+# the strip to lane 0 run west under row 3. A 23 um channel there held
+# about 900 tracks of overflow, and 64 um still held about 1,700 on the
+# current netlist. The index band keeps 87 um. The check macros are taller
+# than the index macros, so the upper one stands with its top level with the
+# index macro beside it, or higher where that would bring it within 20 um of
+# the lower.
+set index_channel 96.0
 set index_e0_y [geometry::row_down [expr {$geometry::row3_y - $index_channel - [geometry::height index]}]]
 set lower_check_top [expr {$geometry::core_bottom + [geometry::height check]}]
 set upper_check_y [expr {max($index_e0_y + [geometry::height index] - [geometry::height check],
