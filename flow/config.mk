@@ -80,8 +80,9 @@ export POST_CTS_TCL = $(FLOW_DIR)/post_cts.tcl
 export PRE_GLOBAL_ROUTE_TCL = $(FLOW_DIR)/global_route.tcl
 export POST_GLOBAL_ROUTE_TCL = $(FLOW_DIR)/antennas.tcl
 export SKIP_ANTENNA_REPAIR = 1
-# Keep 10% of the load limits in hand for the detours of detailed routing
-export CAP_MARGIN = 10
+# Keep 20% of the load limits in hand for the detours of detailed routing.
+# At 10% a register output of the index ended at 306 fF against 300 fF.
+export CAP_MARGIN = 20
 export GLOBAL_ROUTE_ARGS = -congestion_iterations 30 -congestion_report_iter_step 10 -verbose \
     $(if $(filter 1,$(ALLOW_CONGESTION)),-allow_congestion)
 
