@@ -35,3 +35,16 @@ run,commit,stage,wns_ns,tns_ns,hold_ns,overflow,drc,area_um2,utilization_pct,cel
 009-placement-density,8c0a552,route,-0.67,-25.16,0.08,2124,10,447482,43.6,24614,committed settings on the current netlist after a clean rebuild; WNS at global route; signal nets clean
 009-placement-density,8c0a552,grt,0.82,0.00,0.10,3422,,446537,43.5,24535,trial fp20: current netlist at density 0.92
 012-ci-flow,615ba54,place,1.198,0.00,-0.663,,,447482,43.6,24614,frozen RTL on the frozen outline with the floorplan of run 009; CI on a clean checkout green; placed netlist equivalent; early passes
+011-grid-and-index-channel,615ba54,grt,-0.67,-25.16,0.08,2124,,447482,43.6,24614,current netlist on run 009's committed settings; horizontal overflow in the channel between the upper index macro and row 3 at x 900 to 1300 um
+011-grid-and-index-channel,615ba54,place,,,,,10,,,,router's checker on run 009's placed layout: 10 VDD violations (TopVia1 and Metal5) at x 1276 um from the grid alone; also without -grid_over_boundary (same grid)
+011-grid-and-index-channel,73db489,place,,,,,0,446959,43.5,24555,router's checker on the placed layout with the TopMetal1 straps offset 13 um: no grid violation
+011-grid-and-index-channel,73db489,grt,0.70,0.00,0.10,2423,,446959,43.5,24555,grid offset 13 um; placement seed 1
+011-grid-and-index-channel,73db489,grt,0.18,0.00,0.10,2499,,446010,43.4,24472,trial: grid offset 13 um; placement seed 2
+011-grid-and-index-channel,73db489,grt,-0.71,-35.94,0.05,1201,,447041,43.5,24532,trial: upper index macro 80 um below row 3; seed 1; lane 1 compare path on a detour after hold repair
+011-grid-and-index-channel,73db489,grt,0.75,0.00,0.10,824,,446575,43.5,24555,trial: upper index macro 80 um below row 3; seed 2
+011-grid-and-index-channel,604ef52,route,0.91,0.00,0.10,758,0,447756,43.6,24643,upper index macro 96 um below row 3; seed 1; WNS at global route; final +0.77 ns; sign-off capacitance 305.8 fF on u_index.write_data[62] against 300
+011-grid-and-index-channel,604ef52,grt,0.68,0.00,0.09,955,,449086,43.7,24806,trial: 96 um; seed 2
+011-grid-and-index-channel,604ef52,grt,1.11,0.00,0.09,873,,447233,43.5,24557,trial: 112 um; seed 1; the channel through row 3 west of the samples fills
+011-grid-and-index-channel,604ef52,grt,0.61,0.00,0.09,981,,445352,43.3,24343,trial: 112 um; seed 2
+011-grid-and-index-channel,7bbfd91,route,1.07,0.00,0.09,541,0,448556,43.7,24755,committed: 96 um and load margin 20%; WNS at global route; final +0.97 ns; sign-off slack electrical routing antenna fail only on stale pending rows; setup +0.575 ns hold +0.059 ns
+011-grid-and-index-channel,7bbfd91,grt,0.70,0.00,0.09,991,,446696,43.5,24554,trial: committed settings with placement seed 2

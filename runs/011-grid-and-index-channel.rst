@@ -1,0 +1,172 @@
+011: Supply grid at the check macros and the channel above the index
+=====================================================================
+
+The outline stays at 1656.48 x 1277.64 um. Three changes take the current
+netlist (3,899 scan flops) from 2,124 tracks of global-route overflow and
+-0.67 ns at global route to 541 tracks and +1.07 ns, and detailed routing
+then ends with no violations:
+
+- The TopMetal1 straps of the core grid start 13 um into the core instead
+  of 20 um, so that no strap crosses a macro edge.
+- The upper index macro stands 96 um below row 3 instead of 64 um.
+- Repair keeps 20% of the load limits in hand instead of 10%.
+
+Every trial ran on the netlist that synthesis makes from the frozen RTL.
+The seed is the placer's random seed, given through
+``GLOBAL_PLACEMENT_ARGS`` (``-random_seed 2``). Seed 1 is the default.
+
+Results
+-------
+
+WNS is the worst setup slack after global route. Detailed routing was run
+where the violation column has a figure.
+
+.. list-table::
+   :header-rows: 1
+
+   * - trial
+     - seed
+     - overflow (tracks)
+     - WNS (ns)
+     - TNS (ns)
+     - violations
+   * - committed settings of run 009
+     - 1
+     - 2,124
+     - -0.67
+     - -25.16
+     -
+   * - grid offset 13 um
+     - 1
+     - 2,423
+     - +0.70
+     - 0
+     -
+   * - grid offset 13 um
+     - 2
+     - 2,499
+     - +0.18
+     - 0
+     -
+   * - index 80 um below row 3
+     - 1
+     - 1,201
+     - -0.71
+     - -35.94
+     -
+   * - index 80 um below row 3
+     - 2
+     - 824
+     - +0.75
+     - 0
+     -
+   * - index 96 um below row 3
+     - 1
+     - 758
+     - +0.91
+     - 0
+     - 0
+   * - index 96 um below row 3
+     - 2
+     - 955
+     - +0.68
+     - 0
+     -
+   * - index 112 um below row 3
+     - 1
+     - 873
+     - +1.11
+     - 0
+     -
+   * - index 112 um below row 3
+     - 2
+     - 981
+     - +0.61
+     - 0
+     -
+   * - 96 um and load margin 20% (committed)
+     - 1
+     - 541
+     - +1.07
+     - 0
+     - 0
+   * - 96 um and load margin 20%
+     - 2
+     - 991
+     - +0.70
+     - 0
+     -
+
+The supply grid
+---------------
+
+The 10 violations on ``VDD`` came from the grid alone. The router's
+checker (``detailed_route -check_only``) on the placed layout of run 009
+reports them before any signal is routed, and reports none away from
+Metal1 pins on the new grid. A core VDD strap stood at x 1275.48 to
+1279.48 um and crossed the west edge of both south check macros
+(x 1279.20 um). Because the strap touched the macros, the SRAM grid ran
+its Metal5 straps out to its west side, where the rails reach the same
+strap through stacked vias. The rail pitch (7.56 um per net) and the SRAM
+strap pitch (15 um) drift past each other, so that the stacked vias fell on
+or just beside a Metal5 strap between y 22 and 113 um::
+
+    violation type: Minimum Cut   net:VDD  (1275.93, 22.47) - (1276.35, 22.89) on TopVia1
+    violation type: Metal Spacing net:VDD  (1275.585, 97.94) - (1276.695, 97.97) on Metal5
+
+Beside the index macros, whose nearest strap stays 6.7 um outside the
+macro, the SRAM straps stop at the macro and nothing clashes. With the
+straps offset by 13 um every strap is at least 4.28 um from each macro
+edge, which is the largest clearance that any offset gives. Leaving out
+``-grid_over_boundary`` changed nothing, because it is the default.
+
+The channel above the index
+---------------------------
+
+With the committed settings the horizontal overflow sat in the channel
+between the upper index macro and row 3, at x 900 to 1300 um
+(about 1,260 tracks between y 274 and 331 um, and 360 more at the top
+edge of the macro). The worst paths at global route ran from the index read data
+in the index band to the lane 1 compare registers in band 1. They have to
+pass round the 785 um width of the upper index macro, and after the hold
+buffers the incremental route sent them on detours::
+
+    _24193_/Y (sg13g2_a22oi_1)   0.17 pF  slew 2.24 ns  delay 1.74 ns
+    remap9585/Y (sg13g2_xnor2_1) 0.24 pF  slew 3.06 ns  delay 2.30 ns   (80 um trial)
+
+Setup repair ended with positive slack before the hold repair in both
+cases (+0.88 ns and +0.36 ns), so the slack at global route swings with
+the detours and moves by about 1 ns between two placements. At 96 um the horizontal overflow is gone
+(10 and 80 tracks). What is left is vertical, at the west edge beside the
+lane 1 data macros (x below 100 um), at the east edge below the epoch 1
+samples (x above 1600 um) and at the west end of the upper index macro.
+At 112 um the index band narrows to 72 um and the channel through row 3
+west of the samples fills up instead.
+
+Sign-off
+--------
+
+``signoff run signoff/elgafar_cre.toml --only
+slack,electrical,routing,antenna``, with ``rev`` set to the layout's flow
+variant, passes every item of the committed layout except the pending rows, which no longer fail (setup, slew and
+capacitance at the slow corner, routing rules and shorts). The sign-off
+figures are +0.575 ns setup and +0.059 ns hold. The final stage reports
++0.97 ns. The first routed layout, with the 10% load margin, had one
+failing item::
+
+    fail capacitance/func/slow_1p08V_125C: 1 pins over; worst
+    u_index.write_data[62]$_DFFE_PP_/Q 305.8 fF (at most 300)
+
+Open
+----
+
+- The pending rows of the sign-off configuration no longer fail and
+  must be removed.
+- The sign-off runs read the synthesized netlist from ``build/synth``,
+  which held an older netlist. The slack, electrical, routing and antenna
+  checks read the routed DEF.
+- The router still leaves 6 faults among cells and supplies uncounted
+  (DRT-9916, Metal Spacing on TopMetal1), as in run 009.
+- The vertical overflow at the two die edges (about 110 tracks each)
+  comes from the pins beside macros that reach the edge of the core.
+- The other sign-off checks were not run on this layout.
