@@ -19,10 +19,10 @@ set die [$block getDieArea]
 set keepout_x [expr {[$die xMax] / 4}]
 set keepout_y [expr {[$die yMax] / 4}]
 
-# Usable share of each vertical layer, as the global route sets it
+# Usable share of each vertical layer, one less the global-route adjustment
 set pitch 0.48
-set metal2_share 0.35
-set metal4_share 0.85
+set metal2_share 0.7
+set metal4_share 0.9
 set tracks_per_um [expr {($metal2_share + $metal4_share) / $pitch}]
 
 # Group the macros into rows by their vertical overlap

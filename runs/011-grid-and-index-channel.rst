@@ -143,6 +143,15 @@ samples (x above 1600 um) and at the west end of the upper index macro.
 At 112 um the index band narrows to 72 um and the channel through row 3
 west of the samples fills up instead.
 
+Cuts
+----
+
+``flow/cut_report.tcl`` now counts 70% of the Metal2 tracks and 90% of
+the Metal4 tracks, as the global route leaves them. On the committed
+layout row 3 carries 525 nets on 564 tracks (load 0.93), the two index
+rows 424 and 386 nets on 737 tracks, and rows 1 and 2 425 and 399 nets on
+718 tracks.
+
 Sign-off
 --------
 
