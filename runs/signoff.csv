@@ -1,0 +1,19 @@
+name,figure,value
+elgafar_cre-base,bench_capture_cycles,261
+elgafar_cre-base,bench_log_samples_per_kcycle,280
+elgafar_cre-base,bench_replay_gap_cycles,0
+elgafar_cre-base,bench_restore_cycles,263
+elgafar_cre-base,bench_upset_to_restore_cycles,8
+elgafar_cre-base,cell_area_um2,476901
+elgafar_cre-base,core_area_um2,2.05352e+06
+elgafar_cre-base,die_area_um2,2.11639e+06
+elgafar_cre-base,excepted_endpoints,6586
+elgafar_cre-base,exceptions,20
+elgafar_cre-base,hold_slack_ns,0.058548
+elgafar_cre-base,max_delays_ns,7.5
+elgafar_cre-base,period_ns,7.5
+elgafar_cre-base,power_mw,32.9192
+elgafar_cre-base,setup_slack_ns,0.575148
+elgafar_cre-base,synth_cells,18845
+elgafar_cre-base,timed_endpoints,29310
+elgafar_cre-base,wire_length_um,2.382e+06
