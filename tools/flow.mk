@@ -91,7 +91,9 @@ $(PLACED_DEF): $(STAMPS)/place.sum
 # Equivalence of the placed netlist with the RTL
 EQCHECK_DIR = $(realpath $(BUILD))/eqcheck/$(REV)
 
-$(BUILD)/eqcheck/$(REV)/pass: $(PLACED_DEF) $(STAMPS)/synth.sum
+EQUIVALENCE_PASS = $(BUILD)/eqcheck/$(REV)/pass
+
+$(EQUIVALENCE_PASS): $(PLACED_DEF) $(STAMPS)/synth.sum
 	rm -rf $(EQCHECK_DIR)
 	mkdir -p $(EQCHECK_DIR)/in
 	$(GATESYN) ref --top elgafar_cre --lib $(CELL_LIB) $(foreach lib,$(MACRO_LIBS),--lib $(lib)) \
