@@ -6,7 +6,7 @@ REV ?= base
 
 include tools/flow.mk
 
-.PHONY: synth floorplan place eqcheck early floorplan-check bench model ci-flow \
+.PHONY: synth floorplan place equivalence early floorplan-check bench model ci-flow \
     ci function unit model-test sim-checks cts grt route final gds layout-check picture signoff
 
 # Synthesized netlist and its constraints
@@ -34,7 +34,7 @@ final: $(FINAL_DEF)
 gds: $(FINAL_GDS)
 
 # Placed netlist against the RTL
-eqcheck: $(BUILD)/eqcheck/$(REV)/pass
+equivalence: $(EQUIVALENCE_PASS)
 
 # Constraints and taps of the placed design at every mode and corner
 early: $(PLACED_DEF)
@@ -56,7 +56,7 @@ ci-flow:
 	$(MAKE) synth
 	$(MAKE) place
 	$(MAKE) floorplan-check
-	$(MAKE) eqcheck
+	$(MAKE) equivalence
 	$(MAKE) early
 
 # Codec unit tests against the reference model's vectors
