@@ -65,3 +65,14 @@ four-state reset check, the reset voter and the one- and two-decoder test.
 The IR drop is static and fed over the 23 TopMetal1 pin shapes of each
 rail, where the chip's TopMetal2 grid joins the block; the chip's own
 share of the 2% is not in this figure.
+
+Confirmation
+------------
+
+The sign-off command ran again, without ``--record``, on the same build
+from a checkout of commit ``d4f81a7`` (the pending list removed and the
+figures recorded), where the lock check applies::
+
+    SIGNOFF PASS elgafar_cre-base: 30 passed; not applicable: frozen, rebuilt, levels, faults
+
+The record check found all 20 recorded figures within 2% of this run.
