@@ -5,19 +5,27 @@ THREADS ?= 8
 REV ?= base
 
 include tools/flow.mk
+include tools/eco1.mk
 
 # Sign-off configuration and source tree of each revision. The final
 # revision is the base with the final drop of eco/ applied, in a copy.
+# The ECO revisions of release 1.1 add eco/REV.patch to their revision's
+# sources (on top of the final drop for the final revision).
 SIGNOFF_CONFIG_base = signoff/elgafar_cre.toml
 SIGNOFF_CONFIG_final = signoff/elgafar_cre_final.toml
+SIGNOFF_CONFIG_base-eco1 = signoff/elgafar_cre_base_eco1.toml
+SIGNOFF_CONFIG_final-eco1 = signoff/elgafar_cre_final_eco1.toml
 SIGNOFF_CONFIG = $(SIGNOFF_CONFIG_$(REV))
+REV_PATCHES_final = final
+REV_PATCHES_base-eco1 = base-eco1
+REV_PATCHES_final-eco1 = final final-eco1
 REV_ROOT = $(if $(filter base,$(REV)),$(CURDIR),$(abspath $(BUILD))/$(REV)/src)
 
 rev-sources:
-	eco/apply.sh $(REV) $(BUILD)/$(REV)/src
+	eco/apply.sh $(BUILD)/$(REV)/src $(REV_PATCHES_$(REV))
 
 .PHONY: synth floorplan place equivalence early floorplan-check bench model ci-flow \
-    ci function function-final unit model-test sim-checks cts grt route eco final gds layout-check \
+    ci function function-final unit model-test sim-checks cts grt route eco eco1 final gds layout-check \
     picture signoff signoff-rev rev-sources compare-revisions views views-check
 
 # Synthesized netlist and its constraints
@@ -40,6 +48,9 @@ route: $(ORFS_RESULTS)/5_3_routed.odb
 
 # Slew repair on the routed database
 eco: $(ORFS_RESULTS)/5_route.odb
+
+# Functional ECO of an ECO revision on its 1.0 routed database, to GDS
+eco1: $(ECO1_DONE)
 
 # Final database, DEF, netlist and parasitics
 final: $(FINAL_DEF)
@@ -80,8 +91,14 @@ unit:
 # Scan shift through every chain, four-state reset of the RTL and the
 # synthesized netlist, and the sequencer reset voter
 # of the revision's own sources
+# The ECO revisions check their routed netlist.
+ifeq ($(ECO1_PARENT),)
 SCAN_NETLIST ?= $(PLACED_NETLIST)
 XPROP_NETLIST ?= $(SYNTH_DIR)/elgafar_cre.v
+else
+SCAN_NETLIST ?= $(ORFS_RESULTS)/6_final.v
+XPROP_NETLIST ?= $(ORFS_RESULTS)/6_final.v
+endif
 SIM_BUILD = $(abspath $(BUILD))/simchecks/$(REV)
 
 sim-checks: $(REV_SOURCES)
@@ -114,14 +131,18 @@ ci:
 	$(MAKE) function-final
 	$(MAKE) ci-flow
 
+# Layout of the revision: the flow's GDS, or the ECO's for an ECO revision
+LAYOUT_DONE = $(if $(ECO1_PARENT),$(ECO1_DONE),$(FINAL_GDS))
+LAYOUT_TARGET = $(if $(ECO1_PARENT),eco1,gds)
+
 # Layout picture for the documents
-picture: $(FINAL_GDS)
+picture: $(LAYOUT_DONE)
 	klayout -zz -r flow/layout_picture.py -rd gds=$(FINAL_GDS) \
 	    -rd lyp=$(FLOW_HOME)/platforms/ihp-sg13g2/sg13g2.lyp -rd out=doc/layout.png
 
 # Own checks of the final layout: floorplan, scan and sequencer copies,
 # clock trees at the slow and fast corners, and the layers of the GDS
-layout-check: $(FINAL_GDS)
+layout-check: $(LAYOUT_DONE)
 	@status=0; \
 	DEF=$(FINAL_DEF) FINAL=1 openroad -no_init -no_splash -exit -threads $(THREADS) flow/checks/floorplan_check.tcl || status=1; \
 	python3 flow/checks/seq_copies.py $(ORFS_RESULTS)/6_final.v || status=1; \
@@ -133,27 +154,48 @@ layout-check: $(FINAL_GDS)
 	if [ $$status -eq 0 ]; then echo "LAYOUT CHECKS PASS"; else echo "LAYOUT CHECKS FAIL"; fi; \
 	exit $$status
 
-# Die, pins and keep-out of the final revision against the base
+# Die, pins and keep-out of every other revision against the base
 REVISION_RESULTS = $(BUILD)/orfs/results/ihp-sg13g2/elgafar_cre
+COMPARED_REVISIONS = final base-eco1 final-eco1
 
 compare-revisions:
-	python3 flow/checks/compare_revisions.py $(REVISION_RESULTS)/base/6_final.def $(REVISION_RESULTS)/final/6_final.def
+	@status=0; \
+	for rev in $(COMPARED_REVISIONS); do \
+	    python3 flow/checks/compare_revisions.py $(REVISION_RESULTS)/base/6_final.def $(REVISION_RESULTS)/$$rev/6_final.def \
+	        > $(BUILD)/compare-$$rev.log 2>&1 || status=1; \
+	    grep "^COMPARE\|^FAIL" $(BUILD)/compare-$$rev.log; \
+	done; \
+	exit $$status
 
-# Both revisions to GDS, the sign-off command on each, the own layout and
-# simulation checks, and the comparison of pins and keep-out between the
-# two. Outside CI. Each part runs even when an earlier one fails.
+# Every revision to GDS, the sign-off command on each, the own layout and
+# simulation checks, and the comparison of pins and keep-out with the
+# base. The 1.0 revisions are built first, since the ECO revisions start
+# from their routed databases. Outside CI. Each part runs even when an
+# earlier one fails.
+# SIGNOFF_JOBS revisions are signed off side by side, each with its own log
+# in the build folder, printed when all have finished.
+REVISIONS = base final base-eco1 final-eco1
+SIGNOFF_JOBS ?= 1
+
 signoff:
 	@status=0; \
-	$(MAKE) signoff-rev REV=base || status=1; \
-	$(MAKE) signoff-rev REV=final || status=1; \
-	$(MAKE) compare-revisions || status=1; \
-	if [ $$status -eq 0 ]; then echo "MAKE SIGNOFF PASS (base, final)"; else echo "MAKE SIGNOFF FAIL"; fi; \
+	for rev in $(REVISIONS); do \
+	    $(MAKE) --no-print-directory $$(echo $$rev | grep -q -- -eco1 && echo eco1 || echo gds) REV=$$rev || status=1; \
+	done; \
+	printf '%s\n' $(REVISIONS) | xargs -P $(SIGNOFF_JOBS) -I REV sh -c \
+	    '$(MAKE) --no-print-directory signoff-rev REV=REV > $(BUILD)/make-signoff-REV.log 2>&1; echo $$? > $(BUILD)/make-signoff-REV.status'; \
+	for rev in $(REVISIONS); do \
+	    cat $(BUILD)/make-signoff-$$rev.log; \
+	    [ "$$(cat $(BUILD)/make-signoff-$$rev.status 2>/dev/null)" = 0 ] || status=1; \
+	done; \
+	$(MAKE) --no-print-directory compare-revisions || status=1; \
+	if [ $$status -eq 0 ]; then echo "MAKE SIGNOFF PASS ($(REVISIONS))"; else echo "MAKE SIGNOFF FAIL"; fi; \
 	exit $$status
 
 # One revision: GDS, sign-off, own checks
 signoff-rev:
 	@status=0; \
-	$(MAKE) gds || status=1; \
+	$(MAKE) $(LAYOUT_TARGET) || status=1; \
 	signoff run $(SIGNOFF_CONFIG) --out $(BUILD)/signoff/full-$(REV) || status=1; \
 	$(MAKE) layout-check || status=1; \
 	$(MAKE) sim-checks || status=1; \

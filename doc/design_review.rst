@@ -10,7 +10,10 @@ found was fixed in the plan and in the Elgafar-CRE interface.
 The first review produced R1 to R11, and a second review of the revised plan
 produced S1 to S6. The final drop (verify before commit) changes the commit
 rule, so its plan was reviewed the same way and produced F1 to F7, which
-the final revision's testbench runs cover. For each row the table gives the
+the final revision's testbench runs cover. The ECO 1 revisions of release
+1.1 fix two faults that this review found in the released 1.0 revisions,
+and their changes to the ring interface were worked through the same way,
+giving E1 to E4, which both ECO 1 benches cover. For each row the table gives the
 test or run that must cover it. The testbench runs are named by their ``test`` value, and the
 protocol models by their file in ``model/murphi``.
 
@@ -224,6 +227,44 @@ protocol models by their file in ``model/murphi``.
        armed injection.
      - ``test=errors`` (one-bit CRC faults), ``test=reset`` (injection
        armed across a core reset)
+
+   * - E1
+     - ``INJECT`` written with ``arm`` 0 leaves an armed injection armed
+       (both 1.0 revisions), so software can cancel it only with a core
+       reset, and one that names an index record above 16 stays armed for
+       good.
+     - medium
+     - In the ECO 1 revisions a write with ``arm`` 0 cancels. The cancel
+       travels to the core as a command of the control image, like an arm,
+       and takes effect in the cycle after it arrives.
+     - ``test=cancel`` (arm then cancel for each target, arm, cancel and arm
+       again), sign-off goal on ``injections_after_cancel``
+   * - E2
+     - At ``FILL_LEVEL`` 384 (base 1.0 reset value) a rollback late in a
+       checkpoint does not replay in full when the accelerator takes the
+       snapshot up to 40 cycles after the request.
+     - medium
+     - The base ECO 1 revision resets ``FILL_LEVEL`` to 242 in the ring
+       register and in its core copy (plan, section Log capacity).
+     - ``test=fillreset``, sign-off goal on ``late_rollback_lost_samples``
+   * - E3
+     - A cancel and a matching write that reach the core in the same cycle,
+       and an arm and a cancel that wait for the same control image, have
+       no defined outcome.
+     - low
+     - The write in the cancel's cycle is injected; a later one is not. Of
+       an arm and a cancel that have not reached the core, the one written
+       last is sent.
+     - ``test=cancel`` (cancel swept across the matching write and across
+       the ring-to-core transfer)
+   * - E4
+     - After a ring reset ``INJECT`` reads ``arm`` 0 while the core may still
+       hold an armed injection.
+     - low
+     - The ring's reset image carries a cancel, so the core disarms when the
+       reset image arrives (within 16 ``ring_clk`` periods).
+     - ``test=cancel`` (armed injection across a ring reset and across a
+       core reset)
 
 The protocol models also found cases in the interface rules themselves. They
 are listed with their decisions in the models' README (section Design

@@ -497,7 +497,7 @@ A write reaches the core at most 16 ``ring_clk`` periods after its frame.
      - ``ID``
      - R
      - ``0x4352_0001``
-     - block identity and revision (``0x4352_0002`` in the final revision)
+     - bits 31:16 block identity ``0x4352``, bits 15:8 ECO level, bits 7:0 revision (section Revisions)
    * - ``0x01``
      - ``CONTROL``
      - RW
@@ -511,7 +511,7 @@ A write reaches the core at most 16 ``ring_clk`` periods after its frame.
    * - ``0x03``
      - ``FILL_LEVEL``
      - RW
-     - ``0x0000_0180`` (``0x0000_00B0`` in the final revision)
+     - ``0x0000_0180`` (section Revisions)
      - bits 9:0, log fill that raises ``acc_ckpt_request``
    * - ``0x04``
      - ``SCRUB_INTERVAL``
@@ -596,14 +596,27 @@ Error injection. Writing ``INJECT`` with ``arm`` 1 arms one injection, which
 the core applies to the next matching write after the write arrives, then sets
 ``STATUS.inject_done``. An injection is used up by its write even if that
 checkpoint is later discarded; one that names an index record above 16 never
-fires. Writing ``INJECT`` again with ``arm`` 1 arms the next
-one. An armed injection stays armed until a matching write uses it. Writing
-``INJECT`` with ``arm`` 0 changes its target, lane and word, and writing a
-mask changes its mask, but neither cancels it, so an injection that names an
-index record above 16 stays armed until ``INJECT`` names a write that
-happens. A core reset cancels an armed injection, and the reload of the
-control image after it arms none: only a write of ``INJECT`` with ``arm`` 1
-arms one. Targets:
+fires. Writing ``INJECT`` again with ``arm`` 1 arms the next one. Writing a
+mask changes the mask of an armed injection. ``INJECT.arm`` reads the value
+last written.
+
+In the ECO 1 revisions, writing ``INJECT`` with ``arm`` 0 cancels an armed
+injection and stores the new target, lane and word. Like every write, the
+cancel reaches the core within 16 ``ring_clk`` periods of its frame. A
+matching write in a later ``clk`` cycle is not injected, and one in the same
+cycle as the cancel arrives is injected and sets ``inject_done``. An arm and a
+cancel that are written before the first of them has reached the core replace
+each other, and the one written last decides. A core reset cancels an armed
+injection at once, and the reload of the control image after it neither arms
+nor cancels one. A ring reset cancels an armed injection with the reset image,
+which reaches the core within 16 ``ring_clk`` periods of the ring's release
+(section Resets); a matching write before then is still injected.
+
+In the 1.0 revisions a write of ``INJECT`` with ``arm`` 0 changes the target,
+lane and word but does not cancel an armed injection, and neither does a ring
+reset. Such an injection stays armed until a matching write uses it or a core
+reset cancels it, so one that names an index record above 16 stays armed
+until ``INJECT`` names a write that happens. Targets:
 
 .. list-table::
    :header-rows: 1
@@ -648,12 +661,56 @@ periods), so that the handshake between the domains is cleared.
    * - ``rst_n`` alone
      - The core returns to idle with no committed epoch, an empty log and cleared counters and flags. All core outputs are 0 during reset (``acc_cap_ready``, every valid, ``acc_rollback``, ``acc_restore_error`` and ``acc_ckpt_request``). Samples and upsets during reset are ignored. After release the core reloads the whole control image from the ring; ``acc_cap_ready`` rises once that has arrived, and ``acc_ckpt_request`` rises as soon as the core is out of reset. Ring frames for the engine get response 0 until the reload is done. The ring registers keep their values.
    * - ``ring_rst_n`` alone
-     - The ring registers return to their reset values, ``ring_out_valid`` is 0, and frames are dropped until the ring is out of reset. The core keeps running with the control image it has and receives the reset image within 16 ``ring_clk`` periods. A status snapshot in flight is lost.
+     - The ring registers return to their reset values, ``ring_out_valid`` is 0, and frames are dropped until the ring is out of reset. The core keeps running with the control image it has and receives the reset image within 16 ``ring_clk`` periods. In the ECO 1 revisions the reset image cancels an armed injection. A status snapshot in flight is lost.
    * - both
      - both of the above
 
 ``test_mode`` 1 bypasses the reset synchronizers, so the reset pins reach the
 flops directly. It is 0 in functional use.
+
+Revisions
+---------
+
+Four revisions share the ports, pins and outline. The final revision adds
+verify before commit (section Verify before commit) to the base revision.
+Each ECO 1 revision is its 1.0 revision with two fixes: ``INJECT`` with
+``arm`` 0 cancels an armed injection (section Register ring), and the base
+revision's ``FILL_LEVEL`` resets to 242, the most at which a rollback late in
+a checkpoint still replays in full. Software tells them apart by ``ID``.
+
+.. list-table::
+   :header-rows: 1
+
+   * - revision
+     - ``ID``
+     - ``FILL_LEVEL`` reset
+     - ``INJECT`` with ``arm`` 0
+     - verify
+   * - base 1.0
+     - ``0x4352_0001``
+     - ``0x180`` (384)
+     - changes the fields only
+     - no
+   * - final 1.0
+     - ``0x4352_0002``
+     - ``0x0B0`` (176)
+     - changes the fields only
+     - yes
+   * - base ECO 1
+     - ``0x4352_0101``
+     - ``0x0F2`` (242)
+     - cancels
+     - no
+   * - final ECO 1
+     - ``0x4352_0102``
+     - ``0x0B0`` (176)
+     - cancels
+     - yes
+
+Software that needs the cancel checks that ``ID`` bits 15:8 are 1 or more.
+On a 1.0 revision it cancels an armed injection with a core reset. On base
+1.0, program ``FILL_LEVEL`` to 242 or less before relying on full replay of a
+late rollback.
 
 Rates
 -----

@@ -199,11 +199,11 @@ cycles after the snapshot, and the accelerator takes the next snapshot some
 ``r`` cycles after the request, so ``P`` is about ``4 x FILL_LEVEL + r``.
 With ``r`` up to 40 cycles a full replay needs ``FILL_LEVEL`` of at most 242
 in the base revision and 176 in the final one. The final revision's reset
-value is therefore 176 (``0x0B0``). The base revision keeps its frozen
-reset value of 384, at which the log still holds every sample up to the
-commit (384 + 65 entries) but a rollback late in a checkpoint does not
-replay in full, so a system that runs the base revision programs 242 or
-less. With 384 in the final revision the log would overflow 13 cycles
+value is therefore 176 (``0x0B0``), and the base ECO 1 revision's is 242
+(``0x0F2``). Base 1.0 kept its frozen reset value of 384, at which the log
+still holds every sample up to the commit (384 + 65 entries) but a rollback
+late in a checkpoint does not replay in full, so a system that runs base
+1.0 programs 242 or less. With 384 in the final revision the log would overflow 13 cycles
 before every requested commit (384 + 131 entries).
 
 Timing budgets

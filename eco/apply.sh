@@ -1,16 +1,15 @@
 #!/bin/sh
-# Final drop applied to a copy of the base sources
+# A revision's sources: patches applied in turn to a copy of the base sources
 #
-# Usage: eco/apply.sh REVISION OUT_DIR
-# Copies rtl/, tb/ and tests/ into a scratch folder, applies eco/REVISION.patch
-# there and brings OUT_DIR up to date file by file, so that a file whose
-# content did not change keeps its date.
+# Usage: eco/apply.sh OUT_DIR PATCH...
+# Copies rtl/, tb/ and tests/ into a scratch folder, applies eco/PATCH.patch
+# for each PATCH in the order given, and brings OUT_DIR up to date file by
+# file, so that a file whose content did not change keeps its date.
 set -eu
 
-revision=$1
-out=$2
-patch_file=eco/$revision.patch
-[ -f "$patch_file" ] || { echo "eco: no $patch_file" >&2; exit 1; }
+out=$1
+shift
+[ $# -gt 0 ] || { echo "eco: no patch named" >&2; exit 1; }
 
 scratch=$(mktemp -d)
 trap 'rm -rf "$scratch"' EXIT
@@ -18,12 +17,16 @@ trap 'rm -rf "$scratch"' EXIT
 # Copy the base sources
 cp -r rtl tb tests "$scratch"/
 
-# Apply the drop
-patch -s -p1 --no-backup-if-mismatch -d "$scratch" < "$patch_file"
-if find "$scratch" -name '*.rej' -o -name '*.orig' | grep -q .; then
-    echo "eco: $patch_file does not apply cleanly" >&2
-    exit 1
-fi
+# Apply the patches
+for name in "$@"; do
+    patch_file=eco/$name.patch
+    [ -f "$patch_file" ] || { echo "eco: no $patch_file" >&2; exit 1; }
+    patch -s -p1 --no-backup-if-mismatch -d "$scratch" < "$patch_file"
+    if find "$scratch" -name '*.rej' -o -name '*.orig' | grep -q .; then
+        echo "eco: $patch_file does not apply cleanly" >&2
+        exit 1
+    fi
+done
 
 # Update the copy
 mkdir -p "$out"
@@ -31,4 +34,4 @@ rsync -rc --delete "$scratch"/rtl "$scratch"/tb "$scratch"/tests "$out"/
 
 # The copy's test scripts run the simulator through tools/
 ln -sfn "$PWD/tools" "$out/tools"
-echo "eco: $patch_file applied in $out"
+echo "eco: $* applied in $out"

@@ -482,7 +482,7 @@ def print_table(base, final):
     right = {4, 5, 6, 9, 10, 11}
     base_column = sum(widths[:2]) + 4
     final_column = sum(widths[:7]) + 14
-    print(f"{'':{base_column}}{'base':{final_column - base_column}}final")
+    print(f"{'':{base_column}}{base.name:{final_column - base_column}}{final.name}")
     for row in rows:
         cells = [cell.rjust(width) if column in right else cell.ljust(width)
                  for column, (cell, width) in enumerate(zip(row, widths))]
@@ -502,7 +502,7 @@ def compare(base, final):
 
     # Compare the outlines
     if base.die != final.die or base.dbu != final.dbu:
-        faults.append(f"die {fmt_rect(base.die, base.dbu)} um in base, {fmt_rect(final.die, final.dbu)} um in final")
+        faults.append(f"die {fmt_rect(base.die, base.dbu)} um in {base.name}, {fmt_rect(final.die, final.dbu)} um in {final.name}")
 
     # Check each keep-out is blocked and empty
     for revision in (base, final):
@@ -528,28 +528,28 @@ def compare(base, final):
     base_blockages, final_blockages = keepout_blockages(base), keepout_blockages(final)
     for kind, flags, rect in base_blockages:
         if (kind, flags, rect) not in final_blockages:
-            faults.append(f"blockage {' '.join(filter(None, (kind, flags)))} {fmt_rect(rect, base.dbu)} um only in base")
+            faults.append(f"blockage {' '.join(filter(None, (kind, flags)))} {fmt_rect(rect, base.dbu)} um only in {base.name}")
     for kind, flags, rect in final_blockages:
         if (kind, flags, rect) not in base_blockages:
-            faults.append(f"blockage {' '.join(filter(None, (kind, flags)))} {fmt_rect(rect, final.dbu)} um only in final")
+            faults.append(f"blockage {' '.join(filter(None, (kind, flags)))} {fmt_rect(rect, final.dbu)} um only in {final.name}")
 
     # Compare the pins
     for name in sorted(set(base.pins) | set(final.pins), key=pin_order):
         if name not in final.pins:
-            faults.append(f"pin {name} is missing in final")
+            faults.append(f"pin {name} is missing in {final.name}")
         elif name not in base.pins:
-            faults.append(f"pin {name} is missing in base")
+            faults.append(f"pin {name} is missing in {base.name}")
         elif base.pins[name] != final.pins[name]:
             before = [" ".join(describe(base, *shape)) for shape in base.pins[name]["shapes"]]
             after = [" ".join(describe(final, *shape)) for shape in final.pins[name]["shapes"]]
-            faults.append(f"pin {name}: {base.pins[name]['direction']} {'; '.join(before[:3])} in base, "
-                          f"{final.pins[name]['direction']} {'; '.join(after[:3])} in final")
+            faults.append(f"pin {name}: {base.pins[name]['direction']} {'; '.join(before[:3])} in {base.name}, "
+                          f"{final.pins[name]['direction']} {'; '.join(after[:3])} in {final.name}")
     return faults
 
 
 def main():
     if len(sys.argv) != 3:
-        print("usage: compare_revisions.py BASE.def FINAL.def")
+        print("usage: compare_revisions.py BASE.def OTHER.def")
         print("COMPARE FAIL: wrong arguments")
         return 1
     try:
@@ -564,7 +564,9 @@ def main():
 
         # Read both revisions
         revisions = []
-        for name, path in zip(("base", "final"), sys.argv[1:]):
+        # Each revision is named by the folder of its DEF
+        for path in sys.argv[1:]:
+            name = os.path.basename(os.path.dirname(os.path.abspath(path)))
             started = time.time()
             print(f"{name}: reading {path}")
             revision = Revision(name, path, library)
@@ -590,7 +592,7 @@ def main():
     if faults:
         print(f"COMPARE FAIL: {len(faults)} fault{'s' if len(faults) > 1 else ''}")
         return 1
-    print(f"COMPARE PASS: die, {len(base.pins)} pins and the keep-out are the same in both revisions, and the keep-out is empty")
+    print(f"COMPARE PASS: die, {len(base.pins)} pins and the keep-out are the same in {base.name} and {final.name}, and the keep-out is empty")
     return 0
 
 
