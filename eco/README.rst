@@ -1,5 +1,8 @@
+Revisions
+=========
+
 Final drop
-==========
+----------
 
 The final revision adds verify before commit to the frozen base RTL, as the
 interface document describes in its section Verify before commit. The base
@@ -8,8 +11,8 @@ the base revision, and the final revision is the base with ``final.patch``
 applied.
 
 ``make ... REV=final`` runs ``apply.sh``, which copies ``rtl/``, ``tb/`` and
-``tests/`` into ``build/final/src``, applies the patch there, and updates the
-copy file by file. Synthesis, the flow, the bench and the simulation checks
+``tests/`` into ``build/final/src``, applies the patches of the revision
+there in turn, and updates the copy file by file. Synthesis, the flow, the bench and the simulation checks
 of the final revision then take their sources from that copy, and
 ``final.json`` is its design description for ``signoff/elgafar_cre_final.toml``.
 
@@ -31,6 +34,35 @@ of the final revision then take their sources from that copy, and
    * - ``tests/``
      - the decoder, four-state reset and reset voter benches at the final revision's commit timing and sequencer ports
 
-To change the drop, edit a copy of the base sources and write the patch
-again from the base with ``diff -ru`` or ``git diff``, so that ``apply.sh``
-applies it without offsets to the files it names.
+To change a patch, edit a copy of the sources it applies to and write the
+patch again from them with ``diff -ru`` or ``git diff``, so that
+``apply.sh`` applies it without offsets to the files it names.
+
+ECO 1 (release 1.1)
+-------------------
+
+The ECO 1 revisions fix two faults of the 1.0 revisions (interface document,
+section Revisions) as a functional ECO on the routed 1.0 databases. Their
+sources are patches too: ``base-eco1.patch`` on the base sources, and
+``final-eco1.patch`` on the base sources with ``final.patch`` applied.
+``make ... REV=base-eco1`` and ``REV=final-eco1`` build them into
+``build/REV/src``; the layout is not placed and routed again but edited by
+the functional ECO stage (``flow/functional_eco/README.rst``), and
+``base-eco1.json`` and ``final-eco1.json`` are their design descriptions for
+``signoff/elgafar_cre_base_eco1.toml`` and ``signoff/elgafar_cre_final_eco1.toml``.
+
+.. list-table::
+   :header-rows: 1
+
+   * - files
+     - change
+   * - ``rtl/cre_ring.v``
+     - a fourth pending command, the cancel, set by ``INJECT`` written with ``arm`` 0 and by a ring reset; an arm and a cancel waiting for the same image replace each other; ``ID`` ``0x4352_0101`` (base) or ``0x4352_0102`` (final); base only: ``FILL_LEVEL`` resets to ``0x0F2``
+   * - ``rtl/cre_ring_cdc.v``
+     - the control image one bit wider, the ``inject_cancel`` pulse to the core; base only: the core copy of ``FILL_LEVEL`` resets to ``0x0F2``
+   * - ``rtl/cre_status.v``, ``rtl/elgafar_cre.v``
+     - the cancel clears an armed injection, wiring
+   * - ``tb/``
+     - the ``fillreset`` and ``cancel`` runs (``tb/eco1_runs.svh``), ``+revision`` for the expected ``ID``, ``FILL_LEVEL`` and cancel, and the runs table
+   * - ``tests/xprop/``
+     - ``scan_out`` left out of the four-state check of a netlist with scan chains, so that the check runs on the routed ECO netlists

@@ -44,12 +44,12 @@
       "+test=upsets +seed=3",
       "+test=commit +seed=4",
       "+test=log +seed=5",
-      "+test=errors +seed=6",
+      "+test=errors +seed=6 +then=cancel",
       "+test=logerr +seed=7",
       "+test=reset +seed=8",
       "+test=ringreset +seed=9 +verilator+rand+reset+2 +verilator+seed+9",
       "+test=tag +seed=10",
-      "+test=ring +seed=11",
+      "+test=ring +seed=11 +then=fillreset",
       "+test=ecc +seed=12"
     ]
   },

@@ -116,15 +116,29 @@ proc inst_center {inst} {
     list [expr {([$box xMin] + [$box xMax]) / 2}] [expr {([$box yMin] + [$box yMax]) / 2}]
 }
 
+# Buffers and delay cells between a net and the root of its tree
+proc net_depth {net} {
+    set depth 0
+    while {[set driver [driver_of $net]] ne "" && [is_repeater [$driver getInst]]} {
+        set net [[find_iterm [$driver getInst] A] getNet]
+        incr depth
+    }
+    return $depth
+}
+
 # Net of the same value as net with a free load, nearest a point
 # A port's own net is never taken, so that ports keep their buffers, and a
-# clock pin takes only a leaf net of its tree, so that its latency stays
-# that of the registers around it.
+# clock pin takes only a leaf net of its tree as deep as the given one, so
+# that its latency stays that of the registers around it.
 proc free_net {net point {leaf_only 0}} {
     global max_fanout
     set best ""
     set best_distance 0
+    set depth [net_depth $net]
     foreach candidate [tree_nets [tree_root $net]] {
+        if {$leaf_only && [net_depth $candidate] != $depth} {
+            continue
+        }
         set loads [loads_of $candidate]
         if {[llength $loads] + [llength [$candidate getBTerms]] >= $max_fanout} {
             continue
