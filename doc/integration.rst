@@ -485,3 +485,49 @@ final revision. Its ``FILL_LEVEL`` resets to 176 instead of 384 (see
 *Elgafar-CRE interface*, section Register ring), so firmware that programs
 the level keeps working and firmware that relies on the reset value gets
 the final revision's derived value.
+
+Release 1.1
+~~~~~~~~~~~
+
+Release 1.1 delivers the ECO 1 revisions, base ECO 1 and final ECO 1, which
+replace their 1.0 revisions. Each is its routed 1.0 layout with a
+functional ECO (*Elgafar-CRE interface*, section Revisions): ``INJECT``
+written with ``arm`` 0 cancels an armed injection, the base revision's
+``FILL_LEVEL`` resets to 242, and ``ID`` reads ``0x4352_0101`` (base) or
+``0x4352_0102`` (final). Software that needs the cancel checks ``ID`` bits
+15:8.
+
+What changes for you: the netlists, the GDS, the parasitics, the Liberty
+views and the mode constraints, which ``make views REV=base-eco1`` (or
+``final-eco1``) writes into ``build/views/REV``. Replace them, rerun your
+timing and LVS, and rerun your antenna check on the new GDS. The ECO keeps
+every cell of 1.0 in place and every register on its clock leaf, so the
+clock insertion delays and port timing move by a few picoseconds only
+(table below).
+
+What does not change: the outline, every pin and its order, the keep-out,
+the supply pins and the grid. The LEF abstract of an ECO 1 revision has the
+same outline, pins and obstructions as 1.0; only the antenna figures of a
+few pins differ, where the router moved a wire beside the ECO's. ``make
+compare-revisions`` compares all four routed layouts with the base pin by
+pin and the keep-out, and the view check holds each LEF to the pin table
+above.
+
+.. list-table::
+   :header-rows: 1
+
+   * - figure, run 018
+     - base ECO 1
+     - final ECO 1
+   * - setup slack inside the block, slow
+     - +0.567 ns (1.0: +0.575 ns)
+     - +0.233 ns (1.0: +0.232 ns)
+   * - hold slack inside the block, fast
+     - +0.059 ns (1.0: +0.059 ns)
+     - +0.074 ns (1.0: +0.074 ns)
+   * - ``clk`` skew over all registers, slow
+     - 0.234 ns
+     - 0.265 ns
+   * - cells added, removed, moved (sign-off's comparison with 1.0)
+     - 251, 110, 0
+     - 79, 17, 0

@@ -17,6 +17,26 @@ elgafar_cre-base,setup_slack_ns,0.575148
 elgafar_cre-base,synth_cells,18845
 elgafar_cre-base,timed_endpoints,29310
 elgafar_cre-base,wire_length_um,2.382e+06
+elgafar_cre-base-eco1,bench_capture_cycles,261
+elgafar_cre-base-eco1,bench_injections_after_cancel,0
+elgafar_cre-base-eco1,bench_late_rollback_lost_samples,0
+elgafar_cre-base-eco1,bench_log_samples_per_kcycle,280
+elgafar_cre-base-eco1,bench_replay_gap_cycles,0
+elgafar_cre-base-eco1,bench_restore_cycles,263
+elgafar_cre-base-eco1,bench_upset_to_restore_cycles,8
+elgafar_cre-base-eco1,cell_area_um2,478252
+elgafar_cre-base-eco1,core_area_um2,2.05352e+06
+elgafar_cre-base-eco1,die_area_um2,2.11639e+06
+elgafar_cre-base-eco1,excepted_endpoints,6604
+elgafar_cre-base-eco1,exceptions,20
+elgafar_cre-base-eco1,hold_slack_ns,0.058548
+elgafar_cre-base-eco1,max_delays_ns,7.5
+elgafar_cre-base-eco1,period_ns,7.5
+elgafar_cre-base-eco1,power_mw,32.9735
+elgafar_cre-base-eco1,setup_slack_ns,0.567092
+elgafar_cre-base-eco1,synth_cells,18836
+elgafar_cre-base-eco1,timed_endpoints,29334
+elgafar_cre-base-eco1,wire_length_um,2.40614e+06
 elgafar_cre-final,bench_capture_cycles,261
 elgafar_cre-final,bench_log_samples_per_kcycle,259
 elgafar_cre-final,bench_replay_gap_cycles,0
@@ -36,3 +56,24 @@ elgafar_cre-final,setup_slack_ns,0.232283
 elgafar_cre-final,synth_cells,19046
 elgafar_cre-final,timed_endpoints,29736
 elgafar_cre-final,wire_length_um,2.49417e+06
+elgafar_cre-final-eco1,bench_capture_cycles,261
+elgafar_cre-final-eco1,bench_injections_after_cancel,0
+elgafar_cre-final-eco1,bench_late_rollback_lost_samples,0
+elgafar_cre-final-eco1,bench_log_samples_per_kcycle,259
+elgafar_cre-final-eco1,bench_replay_gap_cycles,0
+elgafar_cre-final-eco1,bench_restore_cycles,263
+elgafar_cre-final-eco1,bench_upset_to_restore_cycles,8
+elgafar_cre-final-eco1,bench_verify_cycles,264
+elgafar_cre-final-eco1,cell_area_um2,482910
+elgafar_cre-final-eco1,core_area_um2,2.05352e+06
+elgafar_cre-final-eco1,die_area_um2,2.11639e+06
+elgafar_cre-final-eco1,excepted_endpoints,6804
+elgafar_cre-final-eco1,exceptions,20
+elgafar_cre-final-eco1,hold_slack_ns,0.073549
+elgafar_cre-final-eco1,max_delays_ns,7.5
+elgafar_cre-final-eco1,period_ns,7.5
+elgafar_cre-final-eco1,power_mw,43.4643
+elgafar_cre-final-eco1,setup_slack_ns,0.233302
+elgafar_cre-final-eco1,synth_cells,19073
+elgafar_cre-final-eco1,timed_endpoints,29760
+elgafar_cre-final-eco1,wire_length_um,2.506e+06
