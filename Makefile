@@ -25,8 +25,8 @@ rev-sources:
 	eco/apply.sh $(BUILD)/$(REV)/src $(REV_PATCHES_$(REV))
 
 .PHONY: synth floorplan place equivalence early floorplan-check bench model ci-flow \
-    ci function function-final unit model-test sim-checks cts grt route eco eco1 final gds layout-check \
-    picture signoff signoff-rev rev-sources compare-revisions views views-check
+    ci function function-final function-eco1 unit model-test sim-checks cts grt route eco eco1 final gds layout-check \
+    picture picture-eco1 signoff signoff-rev rev-sources compare-revisions views views-check
 
 # Synthesized netlist and its constraints
 synth: $(SYNTH_DIR)/elgafar_cre.v
@@ -123,12 +123,20 @@ function-final:
 	$(MAKE) rev-sources REV=final
 	signoff run signoff/elgafar_cre_final.toml --only lock,design,bench --out $(BUILD)/signoff/ci-function-final
 
+# Lock, design description and testbench runs of the ECO 1 revisions
+function-eco1:
+	$(MAKE) rev-sources REV=base-eco1
+	signoff run signoff/elgafar_cre_base_eco1.toml --only lock,design,bench --out $(BUILD)/signoff/ci-function-base-eco1
+	$(MAKE) rev-sources REV=final-eco1
+	signoff run signoff/elgafar_cre_final_eco1.toml --only lock,design,bench --out $(BUILD)/signoff/ci-function-final-eco1
+
 # Everything CI runs
 ci:
 	$(MAKE) model-test
 	$(MAKE) unit
 	$(MAKE) function
 	$(MAKE) function-final
+	$(MAKE) function-eco1
 	$(MAKE) ci-flow
 
 # Layout of the revision: the flow's GDS, or the ECO's for an ECO revision
@@ -139,6 +147,12 @@ LAYOUT_TARGET = $(if $(ECO1_PARENT),eco1,gds)
 picture: $(LAYOUT_DONE)
 	klayout -zz -r flow/layout_picture.py -rd gds=$(FINAL_GDS) \
 	    -rd lyp=$(FLOW_HOME)/platforms/ihp-sg13g2/sg13g2.lyp -rd out=doc/layout.png
+
+# Layout picture of an ECO revision with the ECO's cells marked
+picture-eco1: $(ECO1_DONE)
+	QT_QPA_PLATFORM=offscreen klayout -zz -r flow/functional_eco/eco_picture.py -rd gds=$(FINAL_GDS) -rd def=$(FINAL_DEF) \
+	    -rd cells=$(ORFS_RESULTS)/eco1_placed_cells.txt -rd lyp=$(FLOW_HOME)/platforms/ihp-sg13g2/sg13g2.lyp \
+	    -rd out=doc/layout-$(REV).png
 
 # Own checks of the final layout: floorplan, scan and sequencer copies,
 # clock trees at the slow and fast corners, and the layers of the GDS
@@ -182,8 +196,8 @@ signoff:
 	for rev in $(REVISIONS); do \
 	    $(MAKE) --no-print-directory $$(echo $$rev | grep -q -- -eco1 && echo eco1 || echo gds) REV=$$rev || status=1; \
 	done; \
-	printf '%s\n' $(REVISIONS) | xargs -P $(SIGNOFF_JOBS) -I REV sh -c \
-	    '$(MAKE) --no-print-directory signoff-rev REV=REV > $(BUILD)/make-signoff-REV.log 2>&1; echo $$? > $(BUILD)/make-signoff-REV.status'; \
+	printf '%s\n' $(REVISIONS) | xargs -P $(SIGNOFF_JOBS) -I @rev@ sh -c \
+	    '$(MAKE) --no-print-directory signoff-rev REV=@rev@ > $(BUILD)/make-signoff-@rev@.log 2>&1; echo $$? > $(BUILD)/make-signoff-@rev@.status'; \
 	for rev in $(REVISIONS); do \
 	    cat $(BUILD)/make-signoff-$$rev.log; \
 	    [ "$$(cat $(BUILD)/make-signoff-$$rev.status 2>/dev/null)" = 0 ] || status=1; \
