@@ -237,7 +237,7 @@ protocol models by their file in ``model/murphi``.
      - In the ECO 1 revisions a write with ``arm`` 0 cancels. The cancel
        travels to the core as a command of the control image, like an arm,
        and takes effect in the cycle after it arrives.
-     - ``test=cancel`` (arm then cancel for each target, arm, cancel and arm
+     - ``test=errors +then=cancel`` (arm then cancel for each target, arm, cancel and arm
        again), sign-off goal on ``injections_after_cancel``
    * - E2
      - At ``FILL_LEVEL`` 384 (base 1.0 reset value) a rollback late in a
@@ -246,7 +246,7 @@ protocol models by their file in ``model/murphi``.
      - medium
      - The base ECO 1 revision resets ``FILL_LEVEL`` to 242 in the ring
        register and in its core copy (plan, section Log capacity).
-     - ``test=fillreset``, sign-off goal on ``late_rollback_lost_samples``
+     - ``test=ring +then=fillreset``, sign-off goal on ``late_rollback_lost_samples``
    * - E3
      - A cancel and a matching write that reach the core in the same cycle,
        and an arm and a cancel that wait for the same control image, have
@@ -255,7 +255,7 @@ protocol models by their file in ``model/murphi``.
      - The write in the cancel's cycle is injected; a later one is not. Of
        an arm and a cancel that have not reached the core, the one written
        last is sent.
-     - ``test=cancel`` (cancel swept across the matching write and across
+     - ``test=errors +then=cancel`` (cancel swept across the matching write and across
        the ring-to-core transfer)
    * - E4
      - After a ring reset ``INJECT`` reads ``arm`` 0 while the core may still
@@ -263,7 +263,7 @@ protocol models by their file in ``model/murphi``.
      - low
      - The ring's reset image carries a cancel, so the core disarms when the
        reset image arrives (within 16 ``ring_clk`` periods).
-     - ``test=cancel`` (armed injection across a ring reset and across a
+     - ``test=errors +then=cancel`` (armed injection across a ring reset and across a
        core reset)
 
 The protocol models also found cases in the interface rules themselves. They

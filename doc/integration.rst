@@ -531,3 +531,6 @@ above.
    * - cells added, removed, moved (sign-off's comparison with 1.0)
      - 251, 110, 0
      - 79, 17, 0
+   * - view check, largest difference over 944 port checks (run 019)
+     - 6.3 ps slow, 4.3 ps fast
+     - 20.0 ps slow, 10.7 ps fast

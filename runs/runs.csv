@@ -58,3 +58,5 @@ run,commit,stage,wns_ns,tns_ns,hold_ns,overflow,drc,area_um2,utilization_pct,cel
 017-release,8cd2b56,route,0.232,0.00,0.074,876,0,482220,46.9,27256,final from the same checkout: make signoff PASS and --release SIGNOFF PASS; pins and keep-out equal to the base; views built and checked
 018-eco1,4cd12c7,eco1,0.567,0.00,0.059,0,0,478252,46.5,27097,base ECO 1 on the routed base 1.0: 134 cone cells and 3 registers added with 49 reused nets, 110 dead cells removed, 257 decap taken out; SIGNOFF PASS elgafar_cre-base-eco1 with --record
 018-eco1,4cd12c7,eco1,0.233,0.00,0.074,0,0,482910,47.0,27318,final ECO 1 on the routed final 1.0: 31 cone cells and 3 registers added with 22 reused nets, 17 dead cells removed, 93 decap taken out; SIGNOFF PASS elgafar_cre-final-eco1 with --record
+019-release-1.1,9492908,eco1,0.567,0.00,0.059,0,0,478252,46.5,27097,base ECO 1 from a clean checkout: make signoff PASS on all four revisions and --release SIGNOFF PASS; views built and checked
+019-release-1.1,9492908,eco1,0.233,0.00,0.074,0,0,482910,47.0,27318,final ECO 1 from the same checkout: --release SIGNOFF PASS; pins and keep-out equal to the base; views built and checked
