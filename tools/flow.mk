@@ -78,6 +78,7 @@ $(STAMPS)/floorplan.sum: $(SYNTH_DIR)/elgafar_cre.v FORCE
 	@flow/stamp.sh $@ $(SYNTH_DIR)/elgafar_cre.v $(SDC) $(FLOORPLAN_INPUTS) $(STAMPS)/tools.txt
 
 $(ORFS_RESULTS)/2_floorplan.odb: $(STAMPS)/floorplan.sum
+	@[ -z "$(ECO1_PARENT)$(SPARE_PARENT)" ] || { echo "flow: $(REV) starts from a routed revision, build it with make $(LAYOUT_TARGET)"; exit 1; }
 	rm -rf $(ORFS_RESULTS) $(ORFS_LOGS) $(ORFS_REPORTS) $(ORFS_OBJECTS)
 	mkdir -p $(ORFS_RESULTS)
 	cp $(SYNTH_DIR)/elgafar_cre.v $(ORFS_RESULTS)/1_2_yosys.v
