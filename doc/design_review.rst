@@ -255,8 +255,9 @@ protocol models by their file in ``model/murphi``.
      - The write in the cancel's cycle is injected; a later one is not. Of
        an arm and a cancel that have not reached the core, the one written
        last is sent.
-     - ``test=errors +then=cancel`` (cancel swept across the matching write and across
-       the ring-to-core transfer)
+     - ``test=errors +then=cancel`` (a cancel frame at each of the six ``ring_clk``
+       edges of a control transfer, the latest included, each swept across the
+       matching write; a cancel in each ``ring_clk`` cycle of an arm's transfer)
    * - E4
      - After a ring reset ``INJECT`` reads ``arm`` 0 while the core may still
        hold an armed injection.
