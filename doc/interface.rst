@@ -496,7 +496,7 @@ A write reaches the core at most 16 ``ring_clk`` periods after its frame.
    * - ``0x00``
      - ``ID``
      - R
-     - ``0x4352_0001``
+     - per revision, ``0x4352_0001`` in the base 1.0 revision
      - bits 31:16 block identity ``0x4352``, bits 15:8 ECO level, bits 7:0 revision (section Revisions)
    * - ``0x01``
      - ``CONTROL``
@@ -706,6 +706,10 @@ a checkpoint still replays in full. Software tells them apart by ``ID``.
      - ``0x0B0`` (176)
      - cancels
      - yes
+
+The spare revisions of release 1.2 (base spare and final spare) add only
+unconnected spare cells to base ECO 1 and final ECO 1. They read the same
+``ID`` and behave exactly as those two revisions.
 
 Software that needs the cancel checks that ``ID`` bits 15:8 are 1 or more.
 On a 1.0 revision it cancels an armed injection with a core reset. On base
