@@ -6,6 +6,7 @@ REV ?= base
 
 include tools/flow.mk
 include tools/eco1.mk
+include tools/spare.mk
 
 # Sign-off configuration and source tree of each revision. The final
 # revision is the base with the final drop of eco/ applied, in a copy.
@@ -15,18 +16,22 @@ SIGNOFF_CONFIG_base = signoff/elgafar_cre.toml
 SIGNOFF_CONFIG_final = signoff/elgafar_cre_final.toml
 SIGNOFF_CONFIG_base-eco1 = signoff/elgafar_cre_base_eco1.toml
 SIGNOFF_CONFIG_final-eco1 = signoff/elgafar_cre_final_eco1.toml
+SIGNOFF_CONFIG_base-spare = signoff/elgafar_cre_base_spare.toml
+SIGNOFF_CONFIG_final-spare = signoff/elgafar_cre_final_spare.toml
 SIGNOFF_CONFIG = $(SIGNOFF_CONFIG_$(REV))
 REV_PATCHES_final = final
 REV_PATCHES_base-eco1 = base-eco1
 REV_PATCHES_final-eco1 = final final-eco1
+REV_PATCHES_base-spare = base-eco1
+REV_PATCHES_final-spare = final final-eco1
 REV_ROOT = $(if $(filter base,$(REV)),$(CURDIR),$(abspath $(BUILD))/$(REV)/src)
 
 rev-sources:
 	eco/apply.sh $(BUILD)/$(REV)/src $(REV_PATCHES_$(REV))
 
 .PHONY: synth floorplan place equivalence early floorplan-check bench model ci-flow \
-    ci function function-final function-eco1 unit model-test sim-checks cts grt route eco eco1 final gds layout-check \
-    picture picture-eco1 signoff signoff-rev rev-sources compare-revisions views views-check
+    ci function function-final function-eco1 function-spare unit model-test sim-checks cts grt route eco eco1 spare final gds layout-check \
+    picture picture-eco1 picture-spare floorplan-check-faults signoff signoff-rev rev-sources compare-revisions views views-check
 
 # Synthesized netlist and its constraints
 synth: $(SYNTH_DIR)/elgafar_cre.v
@@ -51,6 +56,9 @@ eco: $(ORFS_RESULTS)/5_route.odb
 
 # Functional ECO of an ECO revision on its 1.0 routed database, to GDS
 eco1: $(ECO1_DONE)
+
+# Spare cell islands of a spare revision on its 1.1 routed database, to GDS
+spare: $(SPARE_DONE)
 
 # Final database, DEF, netlist and parasitics
 final: $(FINAL_DEF)
@@ -91,8 +99,8 @@ unit:
 # Scan shift through every chain, four-state reset of the RTL and the
 # synthesized netlist, and the sequencer reset voter
 # of the revision's own sources
-# The ECO revisions check their routed netlist.
-ifeq ($(ECO1_PARENT),)
+# The ECO and spare revisions check their routed netlist.
+ifeq ($(ECO1_PARENT)$(SPARE_PARENT),)
 SCAN_NETLIST ?= $(PLACED_NETLIST)
 XPROP_NETLIST ?= $(SYNTH_DIR)/elgafar_cre.v
 else
@@ -130,6 +138,12 @@ function-eco1:
 	$(MAKE) rev-sources REV=final-eco1
 	signoff run signoff/elgafar_cre_final_eco1.toml --only lock,design,bench --out $(BUILD)/signoff/ci-function-final-eco1
 
+# Lock of the spare configurations, whose RTL and bench are those of the
+# ECO 1 revisions
+function-spare:
+	signoff run signoff/elgafar_cre_base_spare.toml --only lock --out $(BUILD)/signoff/ci-function-base-spare
+	signoff run signoff/elgafar_cre_final_spare.toml --only lock --out $(BUILD)/signoff/ci-function-final-spare
+
 # Everything CI runs
 ci:
 	$(MAKE) model-test
@@ -137,11 +151,12 @@ ci:
 	$(MAKE) function
 	$(MAKE) function-final
 	$(MAKE) function-eco1
+	$(MAKE) function-spare
 	$(MAKE) ci-flow
 
 # Layout of the revision: the flow's GDS, or the ECO's for an ECO revision
-LAYOUT_DONE = $(if $(ECO1_PARENT),$(ECO1_DONE),$(FINAL_GDS))
-LAYOUT_TARGET = $(if $(ECO1_PARENT),eco1,gds)
+LAYOUT_DONE = $(if $(ECO1_PARENT),$(ECO1_DONE),$(if $(SPARE_PARENT),$(SPARE_DONE),$(FINAL_GDS)))
+LAYOUT_TARGET = $(if $(ECO1_PARENT),eco1,$(if $(SPARE_PARENT),spare,gds))
 
 # Layout picture for the documents
 picture: $(LAYOUT_DONE)
@@ -154,11 +169,18 @@ picture-eco1: $(ECO1_DONE)
 	    -rd cells=$(ORFS_RESULTS)/eco1_placed_cells.txt -rd lyp=$(FLOW_HOME)/platforms/ihp-sg13g2/sg13g2.lyp \
 	    -rd out=doc/layout-$(REV).png
 
+# Layout picture of a spare revision with its islands marked
+picture-spare: $(SPARE_DONE)
+	QT_QPA_PLATFORM=offscreen klayout -zz -r flow/functional_eco/eco_picture.py -rd gds=$(FINAL_GDS) -rd def=$(FINAL_DEF) \
+	    -rd cells=$(ORFS_RESULTS)/spare_cells.txt -rd lyp=$(FLOW_HOME)/platforms/ihp-sg13g2/sg13g2.lyp \
+	    -rd out=doc/layout-$(REV).png
+
 # Own checks of the final layout: floorplan, scan and sequencer copies,
 # clock trees at the slow and fast corners, and the layers of the GDS
 layout-check: $(LAYOUT_DONE)
 	@status=0; \
-	DEF=$(FINAL_DEF) FINAL=1 openroad -no_init -no_splash -exit -threads $(THREADS) flow/checks/floorplan_check.tcl || status=1; \
+	DEF=$(FINAL_DEF) FINAL=1 $(if $(SPARE_PARENT),SPARES=flow/spare_cells/mix.txt) \
+	    openroad -no_init -no_splash -exit -threads $(THREADS) flow/checks/floorplan_check.tcl || status=1; \
 	python3 flow/checks/seq_copies.py $(ORFS_RESULTS)/6_final.v || status=1; \
 	for corner in slow fast; do \
 	    DEF=$(FINAL_DEF) SPEF=$(ORFS_RESULTS)/6_final.spef CORNER=$$corner \
@@ -168,9 +190,24 @@ layout-check: $(LAYOUT_DONE)
 	if [ $$status -eq 0 ]; then echo "LAYOUT CHECKS PASS"; else echo "LAYOUT CHECKS FAIL"; fi; \
 	exit $$status
 
+# The spare rules of the floorplan check on a spare revision with one
+# island removed and one spare input left open, where the check must fail
+SPARE_FAULTY_DEF = $(BUILD)/spare-faults-$(REV).def
+
+floorplan-check-faults: $(LAYOUT_DONE)
+	DEF=$(FINAL_DEF) OPEN_PIN=spare_10_xor/A FAULTY_DEF=$(SPARE_FAULTY_DEF) \
+	    openroad -no_init -no_splash -exit flow/checks/spare_faults.tcl | grep "^faults:"
+	@if DEF=$(SPARE_FAULTY_DEF) FINAL=1 SPARES=flow/spare_cells/mix.txt openroad -no_init -no_splash -exit \
+	        -threads $(THREADS) flow/checks/floorplan_check.tcl > $(BUILD)/spare-faults-$(REV).log 2>&1; then \
+	    echo "floorplan check passed a layout with spare faults"; exit 1; \
+	fi
+	@grep "^FAIL" $(BUILD)/spare-faults-$(REV).log
+	@grep -q "spare_10_xor/A is open" $(BUILD)/spare-faults-$(REV).log && grep -q "no spare island within" $(BUILD)/spare-faults-$(REV).log \
+	    && echo "floorplan check failed on both spare faults, as it must"
+
 # Die, pins and keep-out of every other revision against the base
 REVISION_RESULTS = $(BUILD)/orfs/results/ihp-sg13g2/elgafar_cre
-COMPARED_REVISIONS = final base-eco1 final-eco1
+COMPARED_REVISIONS = final base-eco1 final-eco1 base-spare final-spare
 
 compare-revisions:
 	@status=0; \
@@ -188,13 +225,14 @@ compare-revisions:
 # earlier one fails.
 # SIGNOFF_JOBS revisions are signed off side by side, each with its own log
 # in the build folder, printed when all have finished.
-REVISIONS = base final base-eco1 final-eco1
+REVISIONS = base final base-eco1 final-eco1 base-spare final-spare
 SIGNOFF_JOBS ?= 1
 
 signoff:
 	@status=0; \
 	for rev in $(REVISIONS); do \
-	    $(MAKE) --no-print-directory $$(echo $$rev | grep -q -- -eco1 && echo eco1 || echo gds) REV=$$rev || status=1; \
+	    case $$rev in *-eco1) target=eco1 ;; *-spare) target=spare ;; *) target=gds ;; esac; \
+	    $(MAKE) --no-print-directory $$target REV=$$rev || status=1; \
 	done; \
 	printf '%s\n' $(REVISIONS) | xargs -P $(SIGNOFF_JOBS) -I @rev@ sh -c \
 	    '$(MAKE) --no-print-directory signoff-rev REV=@rev@ > $(BUILD)/make-signoff-@rev@.log 2>&1; echo $$? > $(BUILD)/make-signoff-@rev@.status'; \

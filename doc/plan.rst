@@ -397,3 +397,126 @@ cells a whole cycle's charge, the supply would fall by 0.13 V (11%). The
 grid refills it within the cycle, and the cells that do not switch also
 decouple the rails but are not counted. The decap leaks about 25 uW at
 typical, by Liberty.
+
+Spare cells
+-----------
+
+Release 1.2 adds spare cells to both delivered revisions, so that a later
+fix can be wired in with metal and via masks alone. They go into the routed
+1.1 layouts by their own stage (``flow/spare_cells``), which places them in
+fill and decap and routes only their tie nets, so the function, the timing
+paths and the place of every 1.1 cell stay as signed off.
+
+The mix follows this design's own late changes. The two ECO 1 cones needed
+AND-OR-INVERT gates (``a22oi`` 59 times, ``a21oi`` 6, ``a221oi`` 3), OR-AND
+gates (``o21ai`` 11), NAND and NOR gates, inverters (47), buffers (159, most
+of them for long nets of the ECO) and one scan flip-flop with reset per
+register added. Likely later fixes add to that: a CRC or BCH tree needs XOR
+and XNOR gates, a select needs a 2:1 mux, a register that resets to 1 needs
+a flip-flop with set, and a constant such as an ``ID`` bit needs a tie cell
+of the other polarity. One island holds one cell of each function:
+
+.. list-table::
+   :header-rows: 1
+
+   * - function
+     - cell
+     - inputs tied low
+     - inputs tied high
+   * - flip-flop with reset
+     - ``sg13g2_sdfrbpq_1``
+     - ``CLK D SCD SCE RESET_B``
+     -
+   * - flip-flop with set
+     - ``sg13g2_sdfbbp_1``
+     - ``CLK D SCD SCE SET_B``
+     - ``RESET_B``
+   * - XOR, XNOR
+     - ``sg13g2_xor2_1``, ``sg13g2_xnor2_1``
+     - all
+     -
+   * - AND-OR-INVERT, OR-AND-INVERT
+     - ``sg13g2_a22oi_1``, ``sg13g2_o21ai_1``
+     - all
+     -
+   * - NAND, NOR
+     - ``sg13g2_nand2_1``, ``sg13g2_nor2_1``
+     -
+     - all
+   * - inverter
+     - ``sg13g2_inv_1``
+     - ``A``
+     -
+   * - 2:1 mux
+     - ``sg13g2_mux2_1``
+     - ``S``
+     - ``A0 A1``
+   * - buffer for a long net
+     - ``sg13g2_buf_4``
+     - ``A``
+     -
+   * - ties
+     - 3 ``sg13g2_tielo``, 1 ``sg13g2_tiehi``
+     -
+     -
+
+``a22oi`` with one input tied high is an ``a21oi``, so the island carries
+the four-input gate only. The mix is listed in ``flow/spare_cells/mix.txt``,
+which the stage and the floorplan check both read.
+
+Connection. Every spare input is tied to a tie cell of its own island, at
+most 8 inputs to a tie (the library's fanout limit), so no tie net leaves
+its island. The 31 inputs of an island need three low ties and one high tie,
+and they are spread so that the high tie keeps one load free for a constant
+that a fix needs. Outputs are left open. The flip-flops are held: the
+clock is tied low, data and scan inputs low, the reset flip-flop in reset
+and the set flip-flop in set, so that their outputs are defined from power-up
+and they draw no clock power. They are kept off the clock trees, because a
+flip-flop on a leaf would load a tree that is frozen and signed off, and out
+of the scan chains, because a chain through a spare would change the
+signed-off shift paths and the chain lengths. A fix that takes a spare
+flip-flop therefore connects in metal:
+
+* ``CLK`` to a leaf net of its clock near the island, whose buffer must stay
+  within the fanout limit of 8 (or to a spare ``buf_4`` of the island driven
+  from that leaf, with the added delay checked as skew),
+* ``RESET_B`` (or ``SET_B``) to the reset net of its domain, the output of
+  that domain's reset synchronizer tree, and the other asynchronous pin
+  high,
+* ``SCE`` to ``scan_en`` and ``SCD`` to the scan output of a neighbour in
+  the chain, with the following flop moved behind it, or it leaves ``SCE``
+  low and the flop unscanned, which the fix then lists as a test coverage
+  loss.
+
+Placement. Every placed logic cell (not fill, decap, tap, macro or spare)
+has an island within 150 um, Manhattan distance between its centre and the
+centre of the island. Cells within 20 um of a flip-flop of the ring, the
+ring crossing, the sequencer or the status unit (``u_ring``, ``u_cdc``,
+``u_seq``, ``u_status``), where both ECO 1 changes landed, get an island
+within 120 um. The stage finds the fewest island centres that meet both
+reaches (a k-centre refinement, in which a Manhattan circle is a square in
+x + y and x - y), moves each to the nearest site where the whole island
+fits into runs of fill and decap cells, and takes a decap cell only where
+no fill is as near (a decap cell counts as 6 um more distance). Runs of
+16.8 um for a flip-flop are rare in the dense bands, so a flip-flop goes up
+to five times farther from its site than the gates where none is near. In
+half the islands every cell lies within 32 um (base) or 43 um (final) of
+the island's centre; the farthest cell of any island, a flip-flop, lies
+224 um from it.
+
+Count. The logic lies in bands up to 220 um tall between macro rows, so an
+island reaches about 80 to 300 um of a band's length. The 150 um reach
+alone takes 60 islands (base) and 63 (final); the ring and control cells
+add 14 and 16. At 15 cells an island that is 1,110 cells (base, 74
+islands) and 1,185 (final, 79 islands), or 4.1% and 4.3% of the 27,097 and
+27,318 logic cells, about twice the 2% (400 to 700 cells) that was first
+planned. The reach decides the count, since every island must hold the
+whole mix. The spares take 1,702 and 1,876 decap cells out (55.6 pF and
+60.6 pF, 5.0% and 5.5% of the decap of 1.1) and 630 and 538 fill cells.
+
+Every spare cell and tie net begins with ``spare_``: a cell is
+``spare_NN_FUNCTION`` (``spare_07_xor``), a tie ``spare_NN_tie_loK`` or
+``spare_NN_tie_hiK`` and its net ``spare_NN_loK`` or ``spare_NN_hiK``, where
+``NN`` numbers the island from the south-west. Spare cells are left out of
+the placed-cell count and the utilization (46.5% base and 46.9% final
+without them).

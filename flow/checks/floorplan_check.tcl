@@ -56,16 +56,19 @@ proc overlaps_keepout {box} {
 }
 
 # Utilization by the plan's definition
-# Placed standard-cell area without fill, decap or tap, over the core less
-# the macros and the keep-out. The outline is set for 47% at base freeze,
-# and the final revision must stay within 51%.
+# Placed standard-cell area without fill, decap, tap or spare cells, over
+# the core less the macros and the keep-out. The outline is set for 47% at
+# base freeze, and the final revision must stay within 51%.
 set cell_area 0.0
 set macro_area 0.0
+set spare_area 0.0
 foreach inst [$block getInsts] {
     set master [$inst getMaster]
     set area [expr {[$master getWidth] * double([$master getHeight]) / ($micron * $micron)}]
     if {[$master isBlock]} {
         set macro_area [expr {$macro_area + $area}]
+    } elseif {[string match spare_* [$inst getName]]} {
+        set spare_area [expr {$spare_area + $area}]
     } elseif {![regexp {^sg13g2_(fill|decap)} [$master getName]]} {
         set cell_area [expr {$cell_area + $area}]
     }
@@ -427,7 +430,7 @@ proc clock_root {iterm} {
 
 set scan_flops 0
 foreach inst [$block getInsts] {
-    if {[$inst findITerm SCD] ne "NULL"} {
+    if {[$inst findITerm SCD] ne "NULL" && ![string match spare_* [$inst getName]]} {
         incr scan_flops
     }
 }
@@ -535,6 +538,198 @@ if {$pairs == 0} {
     fail "no reset synchronizer flops in u_seq.u_copy0"
 } elseif {!$close} {
     pass "$pairs pairs of sequencer copy flops, each at least 20 um apart, $reset_sync_flops reset synchronizer stages among them"
+}
+
+# Spare cell islands
+# SPARES names the mix of one island. Every island holds the whole mix and
+# ties of both polarities, every spare input is on a tie of its own island,
+# spare outputs are open, so that no spare is on a clock tree or in a scan
+# chain, and every logic cell has an island centre within 150 um.
+set spare_names [lsearch -all -inline -glob [lmap inst [$block getInsts] {$inst getName}] spare_*]
+if {![info exists ::env(SPARES)]} {
+    if {[llength $spare_names]} {
+        fail "[llength $spare_names] spare cells, but no SPARES mix is given"
+    }
+} else {
+    set spare_faults 0
+    set reach 150.0
+    set mix [dict create]
+    set file [open $::env(SPARES)]
+    foreach line [split [read $file] \n] {
+        set line [string trim [lindex [split $line "#"] 0]]
+        if {$line eq ""} {
+            continue
+        }
+        set columns [split [regsub -all {\s{2,}} $line "\t"] "\t"]
+        if {[llength $columns] != 4} {
+            error "spare mix line needs four columns: $line"
+        }
+        dict set mix [lindex $columns 0] [lindex $columns 1]
+    }
+    close $file
+    dict set mix tie_lo sg13g2_tielo
+    dict set mix tie_hi sg13g2_tiehi
+
+    # Islands and their cells
+    set islands [dict create]
+    foreach name $spare_names {
+        set inst [$block findInst $name]
+        if {![regexp {^spare_([0-9]+)_(.+)$} $name -> island function]} {
+            set function ""
+        }
+        regsub {^(tie_(lo|hi))[0-9]+$} $function {\1} function
+        if {![dict exists $mix $function]} {
+            fail "spare cell $name has no island or no function of the mix"
+            incr spare_faults
+            continue
+        }
+        if {[[$inst getMaster] getName] ne [dict get $mix $function]} {
+            fail "spare cell $name is [[$inst getMaster] getName], not [dict get $mix $function]"
+            incr spare_faults
+        }
+        dict lappend islands $island $inst
+    }
+    set centres {}
+    set complete 0
+    set widest 0.0
+    dict for {island insts} $islands {
+        set functions {}
+        set sum_x 0.0
+        set sum_y 0.0
+        foreach inst $insts {
+            regexp {^spare_[0-9]+_(.+)$} [$inst getName] -> function
+            lappend functions [regsub {^(tie_(lo|hi))[0-9]+$} $function {\1}]
+            set box [$inst getBBox]
+            set sum_x [expr {$sum_x + ([$box xMin] + [$box xMax]) / 2.0}]
+            set sum_y [expr {$sum_y + ([$box yMin] + [$box yMax]) / 2.0}]
+        }
+        set missing {}
+        foreach function [dict keys $mix] {
+            if {$function ni $functions} {
+                lappend missing $function
+            }
+        }
+        set x [expr {$sum_x / [llength $insts]}]
+        set y [expr {$sum_y / [llength $insts]}]
+        foreach inst $insts {
+            set box [$inst getBBox]
+            set spread [expr {(abs(([$box xMin] + [$box xMax]) / 2.0 - $x) + abs(([$box yMin] + [$box yMax]) / 2.0 - $y)) / $micron}]
+            set widest [expr {max($widest, $spread)}]
+        }
+        if {[llength $missing]} {
+            fail "spare island $island lacks [join $missing {, }]"
+            incr spare_faults
+            continue
+        }
+        incr complete
+        lappend centres [list $x $y]
+    }
+
+    # Ties: each spare input on a tie of its own island, outputs open
+    set tie_nets 0
+    set tied_inputs 0
+    foreach name $spare_names {
+        set inst [$block findInst $name]
+        regexp {^spare_([0-9]+)_} $name -> island
+        set is_tie [string match sg13g2_tie* [[$inst getMaster] getName]]
+        foreach iterm [$inst getITerms] {
+            if {[[$iterm getMTerm] getSigType] in {POWER GROUND}} {
+                continue
+            }
+            set net [$iterm getNet]
+            set pin "$name/[[$iterm getMTerm] getName]"
+            if {[$iterm isInputSignal]} {
+                if {$net eq "NULL"} {
+                    fail "spare input $pin is open"
+                    incr spare_faults
+                    continue
+                }
+                set drivers [lmap other [$net getITerms] {expr {[$other isOutputSignal] ? [$other getInst] : [continue]}}]
+                if {[llength $drivers] != 1 || [llength [$net getBTerms]]
+                        || ![string match "spare_${island}_tie_*" [[lindex $drivers 0] getName]]} {
+                    fail "spare input $pin is on [$net getName], not on a tie of island $island"
+                    incr spare_faults
+                    continue
+                }
+                incr tied_inputs
+            } elseif {$is_tie} {
+                if {$net eq "NULL"} {
+                    continue
+                }
+                incr tie_nets
+                set loads 0
+                foreach other [$net getITerms] {
+                    if {$other eq $iterm} {
+                        continue
+                    }
+                    incr loads
+                    if {![string match "spare_${island}_*" [[$other getInst] getName]]} {
+                        fail "tie $name drives [[$other getInst] getName], outside its island"
+                        incr spare_faults
+                    }
+                }
+                if {$loads > 8} {
+                    fail "tie $name drives $loads inputs, over the fanout limit of 8"
+                    incr spare_faults
+                }
+                if {![string match spare_* [$net getName]]} {
+                    fail "tie net [$net getName] of $name lacks the spare_ prefix"
+                    incr spare_faults
+                }
+            } elseif {$net ne "NULL"} {
+                fail "spare output $pin drives [$net getName]"
+                incr spare_faults
+            }
+        }
+    }
+
+    # Reach: an island centre within 150 um of every logic cell
+    set farthest 0.0
+    set beyond 0
+    set logic_cells 0
+    foreach inst [$block getInsts] {
+        set master [$inst getMaster]
+        if {[$master isBlock] || [regexp {^sg13g2_(fill|decap)} [$master getName]] || [string match spare_* [$inst getName]]} {
+            continue
+        }
+        incr logic_cells
+        set box [$inst getBBox]
+        set x [expr {([$box xMin] + [$box xMax]) / 2.0}]
+        set y [expr {([$box yMin] + [$box yMax]) / 2.0}]
+        set nearest Inf
+        foreach centre $centres {
+            set distance [expr {abs($x - [lindex $centre 0]) + abs($y - [lindex $centre 1])}]
+            if {$distance < $nearest} {
+                set nearest $distance
+                if {$nearest <= $reach * $micron / 2} {
+                    break
+                }
+            }
+        }
+        set nearest [expr {$nearest / $micron}]
+        set farthest [expr {max($farthest, $nearest)}]
+        if {$nearest > $reach} {
+            incr beyond
+            if {$beyond <= 5} {
+                fail [format "%s has no spare island within %.0f um (nearest %.1f um)" [$inst getName] $reach $nearest]
+            }
+        }
+    }
+    if {$beyond} {
+        fail "$beyond logic cells have no spare island within $reach um"
+        incr spare_faults
+    }
+    if {$complete == 0} {
+        fail "no complete spare island"
+        incr spare_faults
+    }
+    if {!$spare_faults} {
+        pass [format "%d spare cells in %d complete islands of %d functions, %d inputs on %d tie nets of their own island, outputs open" \
+            [llength $spare_names] $complete [dict size $mix] $tied_inputs $tie_nets]
+        pass [format "every one of %d logic cells has an island centre within %.1f um, at most %.0f um allowed; islands reach %.1f um from their centre" \
+            $logic_cells $farthest $reach $widest]
+        pass [format "spare cell area %.0f um2, left out of the utilization" $spare_area]
+    }
 }
 
 if {$failures} {
