@@ -37,6 +37,26 @@ elgafar_cre-base-eco1,setup_slack_ns,0.567092
 elgafar_cre-base-eco1,synth_cells,18836
 elgafar_cre-base-eco1,timed_endpoints,29334
 elgafar_cre-base-eco1,wire_length_um,2.40614e+06
+elgafar_cre-base-spare,bench_capture_cycles,261
+elgafar_cre-base-spare,bench_injections_after_cancel,0
+elgafar_cre-base-spare,bench_late_rollback_lost_samples,0
+elgafar_cre-base-spare,bench_log_samples_per_kcycle,280
+elgafar_cre-base-spare,bench_replay_gap_cycles,0
+elgafar_cre-base-spare,bench_restore_cycles,263
+elgafar_cre-base-spare,bench_upset_to_restore_cycles,8
+elgafar_cre-base-spare,cell_area_um2,497318
+elgafar_cre-base-spare,core_area_um2,2.05352e+06
+elgafar_cre-base-spare,die_area_um2,2.11639e+06
+elgafar_cre-base-spare,excepted_endpoints,6604
+elgafar_cre-base-spare,exceptions,20
+elgafar_cre-base-spare,hold_slack_ns,0.06039
+elgafar_cre-base-spare,max_delays_ns,7.5
+elgafar_cre-base-spare,period_ns,7.5
+elgafar_cre-base-spare,power_mw,32.9918
+elgafar_cre-base-spare,setup_slack_ns,0.545507
+elgafar_cre-base-spare,synth_cells,18836
+elgafar_cre-base-spare,timed_endpoints,29334
+elgafar_cre-base-spare,wire_length_um,2.42961e+06
 elgafar_cre-final,bench_capture_cycles,261
 elgafar_cre-final,bench_log_samples_per_kcycle,259
 elgafar_cre-final,bench_replay_gap_cycles,0
@@ -77,3 +97,24 @@ elgafar_cre-final-eco1,setup_slack_ns,0.233302
 elgafar_cre-final-eco1,synth_cells,19073
 elgafar_cre-final-eco1,timed_endpoints,29760
 elgafar_cre-final-eco1,wire_length_um,2.506e+06
+elgafar_cre-final-spare,bench_capture_cycles,261
+elgafar_cre-final-spare,bench_injections_after_cancel,0
+elgafar_cre-final-spare,bench_late_rollback_lost_samples,0
+elgafar_cre-final-spare,bench_log_samples_per_kcycle,259
+elgafar_cre-final-spare,bench_replay_gap_cycles,0
+elgafar_cre-final-spare,bench_restore_cycles,263
+elgafar_cre-final-spare,bench_upset_to_restore_cycles,8
+elgafar_cre-final-spare,bench_verify_cycles,264
+elgafar_cre-final-spare,cell_area_um2,503264
+elgafar_cre-final-spare,core_area_um2,2.05352e+06
+elgafar_cre-final-spare,die_area_um2,2.11639e+06
+elgafar_cre-final-spare,excepted_endpoints,6804
+elgafar_cre-final-spare,exceptions,20
+elgafar_cre-final-spare,hold_slack_ns,0.077456
+elgafar_cre-final-spare,max_delays_ns,7.5
+elgafar_cre-final-spare,period_ns,7.5
+elgafar_cre-final-spare,power_mw,43.4896
+elgafar_cre-final-spare,setup_slack_ns,0.234975
+elgafar_cre-final-spare,synth_cells,19073
+elgafar_cre-final-spare,timed_endpoints,29760
+elgafar_cre-final-spare,wire_length_um,2.5357e+06
