@@ -31,7 +31,7 @@ rev-sources:
 
 .PHONY: synth floorplan place equivalence early floorplan-check bench model ci-flow \
     ci function function-final function-eco1 function-spare unit model-test sim-checks cts grt route eco eco1 spare final gds layout-check \
-    picture picture-eco1 picture-spare floorplan-check-faults signoff signoff-rev rev-sources compare-revisions views views-check
+    picture picture-eco1 picture-spare spare-table floorplan-check-faults signoff signoff-rev rev-sources compare-revisions views views-check
 
 # Synthesized netlist and its constraints
 synth: $(SYNTH_DIR)/elgafar_cre.v
@@ -174,6 +174,13 @@ picture-spare: $(SPARE_DONE)
 	QT_QPA_PLATFORM=offscreen klayout -zz -r flow/functional_eco/eco_picture.py -rd gds=$(FINAL_GDS) -rd def=$(FINAL_DEF) \
 	    -rd cells=$(ORFS_RESULTS)/spare_cells.txt -rd lyp=$(FLOW_HOME)/platforms/ihp-sg13g2/sg13g2.lyp \
 	    -rd out=doc/layout-$(REV).png
+
+# Table of the spare islands of both spare revisions for the integration guide
+SPARE_TABLES = $(foreach rev,base-spare final-spare,$(ORFS_WORK)/results/ihp-sg13g2/elgafar_cre/$(rev)/spare_islands.tsv)
+
+spare-table:
+	python3 flow/spare_cells/island_table.py --revision "base spare" $(word 1,$(SPARE_TABLES)) \
+	    --revision "final spare" $(word 2,$(SPARE_TABLES)) --out doc/spare-islands.rst
 
 # Own checks of the final layout: floorplan, scan and sequencer copies,
 # clock trees at the slow and fast corners, and the layers of the GDS

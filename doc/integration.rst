@@ -534,3 +534,89 @@ above.
    * - view check, largest difference over 944 port checks (run 019)
      - 6.3 ps slow, 4.3 ps fast
      - 20.0 ps slow, 10.7 ps fast
+
+Release 1.2
+~~~~~~~~~~~
+
+Release 1.2 delivers the spare revisions, base spare and final spare, which
+replace the ECO 1 revisions. Each is its routed ECO 1 layout with islands of
+spare cells in the fill and decap, so that a later fix can be made with
+metal and via masks alone. The function, ``ID`` and every register are
+those of the ECO 1 revision.
+
+What changes for you: the netlists, which now hold the spare cells and their
+tie nets, the GDS, the parasitics and the Liberty views. ``make views
+REV=base-spare`` (or ``final-spare``) writes them into
+``build/views/REV``. Replace them and rerun your LVS and timing. The
+spares have no connection outside their island, but the router moved some
+wires beside them, so the timing inside the block moved by a few tens of
+picoseconds at most and the antenna figures of a few pins changed (8 pins
+of the base, 15 of the final); rerun your antenna check on the new GDS.
+
+What does not change: the outline, every pin and its order, the keep-out,
+the supply pins and the grid, the function and ``ID``, the cells of the
+clock trees and the place of every cell of 1.1. ``make compare-revisions`` compares all six
+routed layouts with the base pin by pin and the keep-out, and the view check
+holds each LEF to the pin table above.
+
+.. list-table::
+   :header-rows: 1
+
+   * - figure, run 020
+     - base spare
+     - final spare
+   * - islands, spare cells
+     - 74, 1,110
+     - 79, 1,185
+   * - cells added, removed, moved, resized (sign-off's comparison with 1.1)
+     - 1,110, 0, 0, 0
+     - 1,185, 0, 0, 0
+   * - nets routed again (296 and 316 tie nets and the wires beside them)
+     - 898
+     - 941
+   * - setup slack inside the block, slow
+     - +0.546 ns (1.1: +0.567 ns)
+     - +0.235 ns (1.1: +0.233 ns)
+   * - hold slack inside the block, fast
+     - +0.060 ns (1.1: +0.059 ns)
+     - +0.077 ns (1.1: +0.074 ns)
+   * - ``clk`` arrival at the registers, slow (sign-off's figure)
+     - 2.224 ns (1.1: 2.219 ns)
+     - 2.538 ns (1.1: 2.535 ns)
+   * - view check, largest difference over 944 port checks
+     - 6.4 ps slow, 4.2 ps fast
+     - 19.9 ps slow, 10.7 ps fast
+
+Using the spares
+^^^^^^^^^^^^^^^^
+
+Every spare cell and tie net begins with ``spare_``, followed by the island
+number. ``doc/spare-islands.rst`` lists the islands of both revisions with
+their centres, and *Elgafar-CRE implementation plan*, section Spare cells,
+gives the mix, the ties and what a fix must connect when it takes a spare
+flip-flop. To list the spares near a point in OpenROAD (here within 150 um
+of x = 1200, y = 500 um)::
+
+    set block [ord::get_db_block]
+    set micron [$block getDbUnitsPerMicron]
+    foreach inst [$block getInsts] {
+        if {![string match spare_* [$inst getName]]} {
+            continue
+        }
+        set box [$inst getBBox]
+        set x [expr {([$box xMin] + [$box xMax]) / 2.0 / $micron}]
+        set y [expr {([$box yMin] + [$box yMax]) / 2.0 / $micron}]
+        if {abs($x - 1200) + abs($y - 500) <= 150} {
+            puts "[$inst getName] [[$inst getMaster] getName] $x $y"
+        }
+    }
+
+A fix that takes a spare gate disconnects its inputs from the island's ties,
+connects them and its output to the nets of the fix, and leaves the rest of
+the island as it is. A tie whose last load is taken away may stay, with its
+output open. A fix that changes a constant, such as an ``ID`` bit, moves
+that input to a tie of the other polarity: each island's ``tie_hi0`` has
+one load free, and a spare input that is given up frees a load on its tie.
+The fix is then signed off with ``[frozen] keep = ["base_layers"]``
+against the spare revision, which holds every cell, fill included, in
+place.

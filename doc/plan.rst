@@ -518,5 +518,5 @@ Every spare cell and tie net begins with ``spare_``: a cell is
 ``spare_NN_FUNCTION`` (``spare_07_xor``), a tie ``spare_NN_tie_loK`` or
 ``spare_NN_tie_hiK`` and its net ``spare_NN_loK`` or ``spare_NN_hiK``, where
 ``NN`` numbers the island from the south-west. Spare cells are left out of
-the placed-cell count and the utilization (46.5% base and 46.9% final
+the placed-cell count and the utilization (46.5% base and 47.0% final
 without them).
