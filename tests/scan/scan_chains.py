@@ -292,12 +292,17 @@ def main():
     parser.add_argument("--top", default="elgafar_cre")
     parser.add_argument("--models", nargs="+", required=True)
     parser.add_argument("--json", help="chain table for the shift simulation")
+    parser.add_argument("--unchained", default="spare_",
+                        help="name prefix of spare flops, which must stay off every chain")
     arguments = parser.parse_args()
 
     outputs = read_directions(arguments.models)
     netlist = read_netlist(arguments.netlist, arguments.top, outputs)
     scan_flops = {name for name, (cell, pins) in netlist.cells.items() if "SCD" in pins}
-    print(f"scan: {arguments.netlist}: {len(netlist.cells)} cells, {len(scan_flops)} scan flops")
+    spares = {name for name in scan_flops if name.startswith(arguments.unchained)}
+    scan_flops -= spares
+    print(f"scan: {arguments.netlist}: {len(netlist.cells)} cells, {len(scan_flops)} scan flops"
+          + (f", {len(spares)} spare flops" if spares else ""))
 
     failures = []
     table = []
@@ -338,10 +343,13 @@ def main():
         table.append({"chain": chain, "clock": clock, "length": len(order),
                       "inverting": parity, "first": first, "last": last})
 
-    # Every scan flop sits on exactly one chain
+    # Every scan flop sits on exactly one chain, and no spare on any
     missing = sorted(scan_flops - set(placed))
     if missing:
         failures.append(f"{len(missing)} scan flops on no chain, first {missing[0]}")
+    chained_spares = sorted(spares & set(placed))
+    if chained_spares:
+        failures.append(f"{len(chained_spares)} spare flops on a chain, first {chained_spares[0]}")
     total = sum(row["length"] for row in table)
     print(f"scan: {total} flops on the chains of {len(scan_flops)}")
 
