@@ -62,3 +62,5 @@ run,commit,stage,wns_ns,tns_ns,hold_ns,overflow,drc,area_um2,utilization_pct,cel
 019-release-1.1,9492908,eco1,0.233,0.00,0.074,0,0,482910,47.0,27318,final ECO 1 from the same checkout: --release SIGNOFF PASS; pins and keep-out equal to the base; views built and checked
 020-spare-cells,c5af09b,spare,0.546,0.00,0.060,0,0,497318,46.5,28207,base spare on the routed base ECO 1: 74 islands of 15 spare cells (1110) in fill and decap, 296 tie nets routed, 1702 decap taken out; SIGNOFF PASS elgafar_cre-base-spare with --record; utilization and cells without spares 46.5% and 27097
 020-spare-cells,c5af09b,spare,0.235,0.00,0.077,0,0,503264,47.0,28503,final spare on the routed final ECO 1: 79 islands (1185 cells), 316 tie nets routed, 1876 decap taken out; SIGNOFF PASS elgafar_cre-final-spare with --record; utilization and cells without spares 47.0% and 27318
+021-release-1.2,11b2f0f,spare,0.546,0.00,0.060,0,0,497318,46.5,28207,base spare from a clean checkout: make signoff PASS on all six configurations and --release SIGNOFF PASS; views built and checked
+021-release-1.2,11b2f0f,spare,0.235,0.00,0.077,0,0,503264,47.0,28503,final spare from the same checkout: --release SIGNOFF PASS; pins and keep-out equal to the base; views built and checked
