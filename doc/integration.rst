@@ -591,7 +591,7 @@ Using the spares
 ^^^^^^^^^^^^^^^^
 
 Every spare cell and tie net begins with ``spare_``, followed by the island
-number. ``doc/spare-islands.rst`` lists the islands of both revisions with
+number. *Spare islands* lists the islands of both revisions with
 their centres, and *Elgafar-CRE implementation plan*, section Spare cells,
 gives the mix, the ties and what a fix must connect when it takes a spare
 flip-flop. To list the spares near a point in OpenROAD (here within 150 um
