@@ -50,6 +50,9 @@ islands; a last pass now adds islands for them (72 to 74 islands).
    * - spare cells, tie nets
      - 1,110, 296
      - 1,185, 316
+   * - by function: each flip-flop, gate, mux and buffer; ``tielo``; ``tiehi``
+     - 74 each; 222; 74
+     - 79 each; 237; 79
    * - farthest logic cell from an island centre
      - 148.1 um
      - 145.7 um
