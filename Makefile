@@ -5,6 +5,7 @@ THREADS ?= 8
 REV ?= base
 
 include tools/flow.mk
+include tools/grade.mk
 include tools/eco1.mk
 include tools/spare.mk
 
@@ -18,12 +19,16 @@ SIGNOFF_CONFIG_base-eco1 = signoff/elgafar_cre_base_eco1.toml
 SIGNOFF_CONFIG_final-eco1 = signoff/elgafar_cre_final_eco1.toml
 SIGNOFF_CONFIG_base-spare = signoff/elgafar_cre_base_spare.toml
 SIGNOFF_CONFIG_final-spare = signoff/elgafar_cre_final_spare.toml
+SIGNOFF_CONFIG_base-150 = signoff/elgafar_cre_base_150.toml
+SIGNOFF_CONFIG_final-150 = signoff/elgafar_cre_final_150.toml
 SIGNOFF_CONFIG = $(SIGNOFF_CONFIG_$(REV))
 REV_PATCHES_final = final
 REV_PATCHES_base-eco1 = base-eco1
 REV_PATCHES_final-eco1 = final final-eco1
 REV_PATCHES_base-spare = base-eco1
 REV_PATCHES_final-spare = final final-eco1
+REV_PATCHES_base-150 = base-eco1
+REV_PATCHES_final-150 = final final-eco1
 REV_ROOT = $(if $(filter base,$(REV)),$(CURDIR),$(abspath $(BUILD))/$(REV)/src)
 
 rev-sources:
