@@ -12,6 +12,10 @@ ifneq ($(GRADE),)
 SDC = flow/elgafar_cre_150.sdc
 FLOW_CONFIG = $(CURDIR)/flow/config_150.mk
 FLOORPLAN_INPUTS += flow/config_150.mk tools/grade.mk
+PLACE_INPUTS += flow/critical_drivers.tcl
+CTS_INPUTS += flow/critical_drivers.tcl
+PLACE_INPUTS += flow/post_global_place_150.tcl flow/spare_cells/place_islands.tcl \
+    flow/spare_cells/plan_islands.py flow/spare_cells/mix.txt
 ORFS = $(MAKE) --no-print-directory -f $(FLOW_HOME)/Makefile \
     DESIGN_CONFIG=$(FLOW_CONFIG) WORK_HOME=$(ORFS_WORK) FLOW_VARIANT=$(REV) \
     OPENROAD_EXE=$(LAYPNR) NUM_CORES=$(THREADS) \
