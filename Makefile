@@ -35,8 +35,9 @@ rev-sources:
 	eco/apply.sh $(BUILD)/$(REV)/src $(REV_PATCHES_$(REV))
 
 .PHONY: synth floorplan place equivalence early floorplan-check bench model ci-flow \
-    ci function function-final function-eco1 function-spare unit model-test sim-checks cts grt route eco eco1 spare final gds layout-check \
-    picture picture-eco1 picture-spare spare-table floorplan-check-faults signoff signoff-rev rev-sources compare-revisions views views-check
+    ci function function-final function-eco1 function-spare function-150 unit model-test sim-checks cts grt route eco eco1 spare final gds layout-check \
+    picture picture-eco1 picture-spare spare-table floorplan-check-faults signoff signoff-rev rev-sources compare-revisions views views-check \
+    path-classes grade-bench
 
 # Synthesized netlist and its constraints
 synth: $(SYNTH_DIR)/elgafar_cre.v
@@ -81,7 +82,8 @@ early: $(PLACED_DEF)
 # Placed design against the floorplan and scan targets, and the sequencer
 # copies kept apart in the netlist
 floorplan-check: $(PLACED_DEF)
-	DEF=$(PLACED_DEF) openroad -no_init -no_splash -exit -threads $(THREADS) flow/checks/floorplan_check.tcl
+	DEF=$(PLACED_DEF) $(if $(GRADE),SPARES=flow/spare_cells/mix.txt SPARE_SPREAD_UM=40) \
+	    openroad -no_init -no_splash -exit -threads $(THREADS) flow/checks/floorplan_check.tcl
 	python3 flow/checks/seq_copies.py $(PLACED_NETLIST)
 
 bench:
@@ -149,6 +151,13 @@ function-spare:
 	signoff run signoff/elgafar_cre_base_spare.toml --only lock --out $(BUILD)/signoff/ci-function-base-spare
 	signoff run signoff/elgafar_cre_final_spare.toml --only lock --out $(BUILD)/signoff/ci-function-final-spare
 
+# Lock, design description and testbench runs of the 150 MHz grade
+function-150:
+	$(MAKE) rev-sources REV=base-150
+	signoff run signoff/elgafar_cre_base_150.toml --only lock,design,bench --out $(BUILD)/signoff/ci-function-base-150
+	$(MAKE) rev-sources REV=final-150
+	signoff run signoff/elgafar_cre_final_150.toml --only lock,design,bench --out $(BUILD)/signoff/ci-function-final-150
+
 # Everything CI runs
 ci:
 	$(MAKE) model-test
@@ -157,7 +166,9 @@ ci:
 	$(MAKE) function-final
 	$(MAKE) function-eco1
 	$(MAKE) function-spare
-	$(MAKE) ci-flow
+	$(MAKE) function-150
+	$(MAKE) ci-flow REV=final-150
+	$(MAKE) ci-flow REV=base
 
 # Layout of the revision: the flow's GDS, or the ECO's for an ECO revision
 LAYOUT_DONE = $(if $(ECO1_PARENT),$(ECO1_DONE),$(if $(SPARE_PARENT),$(SPARE_DONE),$(FINAL_GDS)))
@@ -191,31 +202,69 @@ spare-table:
 # clock trees at the slow and fast corners, and the layers of the GDS
 layout-check: $(LAYOUT_DONE)
 	@status=0; \
-	DEF=$(FINAL_DEF) FINAL=1 $(if $(SPARE_PARENT),SPARES=flow/spare_cells/mix.txt) \
+	DEF=$(FINAL_DEF) FINAL=1 $(if $(SPARE_PARENT)$(GRADE),SPARES=flow/spare_cells/mix.txt) $(if $(GRADE),SPARE_SPREAD_UM=40) \
 	    openroad -no_init -no_splash -exit -threads $(THREADS) flow/checks/floorplan_check.tcl || status=1; \
 	python3 flow/checks/seq_copies.py $(ORFS_RESULTS)/6_final.v || status=1; \
 	for corner in slow fast; do \
 	    DEF=$(FINAL_DEF) SPEF=$(ORFS_RESULTS)/6_final.spef CORNER=$$corner \
+	        $(if $(GRADE),CLOCK_SDC=$(SDC) CLK_PERIOD=$(GRADE_PERIOD_NS)) \
 	        openroad -no_init -no_splash -exit -threads $(THREADS) flow/checks/clock_check.tcl || status=1; \
 	done; \
 	klayout -b -r flow/checks/gds_layers.py -rd gds=$(FINAL_GDS) -rd top=elgafar_cre || status=1; \
 	if [ $$status -eq 0 ]; then echo "LAYOUT CHECKS PASS"; else echo "LAYOUT CHECKS FAIL"; fi; \
 	exit $$status
 
-# The spare rules of the floorplan check on a spare revision with one
-# island removed and one spare input left open, where the check must fail
+# The spare rules of the floorplan check with one island removed and one
+# spare input left open, and on a grade revision one island cell moved
+# 60 um from its centre, where the check must fail on every fault
 SPARE_FAULTY_DEF = $(BUILD)/spare-faults-$(REV).def
+SPARE_FAULT_MOVE = $(if $(GRADE),spare_20_flop_set)
 
 floorplan-check-faults: $(LAYOUT_DONE)
-	DEF=$(FINAL_DEF) OPEN_PIN=spare_10_xor/A FAULTY_DEF=$(SPARE_FAULTY_DEF) \
-	    openroad -no_init -no_splash -exit flow/checks/spare_faults.tcl | grep "^faults:"
-	@if DEF=$(SPARE_FAULTY_DEF) FINAL=1 SPARES=flow/spare_cells/mix.txt openroad -no_init -no_splash -exit \
-	        -threads $(THREADS) flow/checks/floorplan_check.tcl > $(BUILD)/spare-faults-$(REV).log 2>&1; then \
+	DEF=$(FINAL_DEF) OPEN_PIN=spare_10_xor/A $(if $(SPARE_FAULT_MOVE),MOVE_CELL=$(SPARE_FAULT_MOVE)) \
+	    FAULTY_DEF=$(SPARE_FAULTY_DEF) openroad -no_init -no_splash -exit flow/checks/spare_faults.tcl | grep "^faults:"
+	@if DEF=$(SPARE_FAULTY_DEF) FINAL=1 SPARES=flow/spare_cells/mix.txt $(if $(GRADE),SPARE_SPREAD_UM=40) \
+	        openroad -no_init -no_splash -exit -threads $(THREADS) flow/checks/floorplan_check.tcl \
+	        > $(BUILD)/spare-faults-$(REV).log 2>&1; then \
 	    echo "floorplan check passed a layout with spare faults"; exit 1; \
 	fi
 	@grep "^FAIL" $(BUILD)/spare-faults-$(REV).log
 	@grep -q "spare_10_xor/A is open" $(BUILD)/spare-faults-$(REV).log && grep -q "no spare island within" $(BUILD)/spare-faults-$(REV).log \
-	    && echo "floorplan check failed on both spare faults, as it must"
+	    $(if $(SPARE_FAULT_MOVE),&& grep -q "spare cell $(SPARE_FAULT_MOVE) of island .* lies .* from its island centre" $(BUILD)/spare-faults-$(REV).log) \
+	    && echo "floorplan check failed on every spare fault, as it must"
+
+# Setup path classes of one routed revision in the functional and capture
+# modes, against the 150 MHz constraints unless PATH_SDC names others.
+# PATH_SPEF can name sign-off's slow extraction in place of the flow's
+# parasitics, whose slack is some 0.4 ns more optimistic.
+PATH_SDC ?= flow/elgafar_cre_150.sdc
+PATH_SPEF ?= $(ORFS_RESULTS)/6_final.spef
+PATH_CLASSES_DIR = $(BUILD)/path-classes/$(REV)
+
+path-classes:
+	@for file in $(ORFS_RESULTS)/6_final.def $(PATH_SPEF) $(PATH_SDC); do \
+	    [ -f $$file ] || { echo "path classes: $$file is missing"; exit 1; }; \
+	done
+	@mkdir -p $(PATH_CLASSES_DIR)
+	@for mode in func scan_capture; do \
+	    echo "path classes: $(REV) $$mode"; \
+	    DEF=$(ORFS_RESULTS)/6_final.def SPEF=$(PATH_SPEF) SDC=$(PATH_SDC) MODE=$$mode \
+	    OUT=$(PATH_CLASSES_DIR)/$$mode.tsv THREADS=$(THREADS) \
+	        openroad -no_init -no_splash -exit -threads $(THREADS) flow/checks/path_classes.tcl \
+	        > $(PATH_CLASSES_DIR)/$$mode.log 2>&1 || { tail -5 $(PATH_CLASSES_DIR)/$$mode.log; exit 1; }; \
+	    grep "^paths:" $(PATH_CLASSES_DIR)/$$mode.log; \
+	done
+	python3 flow/checks/path_classes.py $(PATH_CLASSES_DIR)/func.tsv $(PATH_CLASSES_DIR)/scan_capture.tsv \
+	    --out $(PATH_CLASSES_DIR)/report.txt
+
+# The cancel run of a grade revision's bench at the exact clk period of
+# 20/3 ns and a precision of 1 fs, where sign-off's run of it cannot pass
+# (tb/pending); it must pass, and fails at sign-off's 6.66667 ns
+GRADE_PERIOD_NS ?= 6.666667
+
+grade-bench: $(REV_SOURCES)
+	@[ -n "$(GRADE)" ] || { echo "grade-bench: $(REV) is not a grade revision"; exit 1; }
+	tests/grade/run.sh $(BUILD)/$(REV)/src $(BUILD)/grade-bench/$(REV) $(GRADE_PERIOD_NS)
 
 # Die, pins and keep-out of every other revision against the base
 REVISION_RESULTS = $(BUILD)/orfs/results/ihp-sg13g2/elgafar_cre
@@ -263,6 +312,7 @@ signoff-rev:
 	signoff run $(SIGNOFF_CONFIG) --out $(BUILD)/signoff/full-$(REV) || status=1; \
 	$(MAKE) layout-check || status=1; \
 	$(MAKE) sim-checks || status=1; \
+	if [ -n "$(GRADE)" ]; then $(MAKE) grade-bench || status=1; fi; \
 	if [ $$status -eq 0 ]; then echo "MAKE SIGNOFF PASS ($(REV))"; else echo "MAKE SIGNOFF FAIL ($(REV))"; fi; \
 	exit $$status
 
