@@ -24,11 +24,17 @@ set cell_area 0.0
 set macro_area 0.0
 set cells 0
 set flops 0
+set spares 0
+set spare_area 0.0
 foreach inst [$block getInsts] {
     set master [$inst getMaster]
     set area [expr {[$master getWidth] * double([$master getHeight]) / $area_unit}]
     if {[$master isBlock]} {
         set macro_area [expr {$macro_area + $area}]
+    } elseif {[string match spare_* [$inst getName]]} {
+        # Spare islands are left out of utilization and the scan count
+        incr spares
+        set spare_area [expr {$spare_area + $area}]
     } elseif {![string match {sg13g2_fill*} [$master getName]] && ![string match {sg13g2_decap*} [$master getName]]} {
         set cell_area [expr {$cell_area + $area}]
         incr cells
@@ -53,6 +59,9 @@ puts $out [format "place: wns %.3f ns, tns %.2f ns, hold %.3f ns (slow, estimate
 puts $out [format "place: %d cells, %d scan flops, cell area %.0f um2, macros %.0f um2" $cells $flops $cell_area $macro_area]
 puts $out [format "place: core %.0f um2, keep-out %.0f um2, free %.0f um2, utilization %.1f%%" \
     $core_area $keepout_area $free_area $utilization]
+if {$spares} {
+    puts $out [format "place: %d spare cells, %.0f um2, not counted above" $spares $spare_area]
+}
 close $out
 puts [exec cat $summary]
 

@@ -592,6 +592,12 @@ if {![info exists ::env(SPARES)]} {
     set centres {}
     set complete 0
     set widest 0.0
+    set widest_cell ""
+
+    # SPARE_SPREAD_UM, where given, bounds the distance of every island
+    # cell from its centre.
+    set spread_limit [expr {[info exists ::env(SPARE_SPREAD_UM)] ? $::env(SPARE_SPREAD_UM) : ""}]
+    set spread_over 0
     dict for {island insts} $islands {
         set functions {}
         set sum_x 0.0
@@ -614,7 +620,17 @@ if {![info exists ::env(SPARES)]} {
         foreach inst $insts {
             set box [$inst getBBox]
             set spread [expr {(abs(([$box xMin] + [$box xMax]) / 2.0 - $x) + abs(([$box yMin] + [$box yMax]) / 2.0 - $y)) / $micron}]
-            set widest [expr {max($widest, $spread)}]
+            if {$spread > $widest} {
+                set widest $spread
+                set widest_cell "[$inst getName] of island $island"
+            }
+            if {$spread_limit ne "" && $spread > $spread_limit} {
+                incr spread_over
+                if {$spread_over <= 5} {
+                    fail [format "spare cell %s of island %s lies %.1f um from its island centre, over %g um" \
+                        [$inst getName] $island $spread $spread_limit]
+                }
+            }
         }
         if {[llength $missing]} {
             fail "spare island $island lacks [join $missing {, }]"
@@ -623,6 +639,15 @@ if {![info exists ::env(SPARES)]} {
         }
         incr complete
         lappend centres [list $x $y]
+    }
+
+    if {$spread_limit ne "" && $spread_over} {
+        fail [format "%d spare cells lie over %g um from their island centre, the farthest %.1f um (%s)" \
+            $spread_over $spread_limit $widest $widest_cell]
+        incr spare_faults
+    } elseif {$spread_limit ne ""} {
+        pass [format "every island cell lies within %.1f um of its centre (%s), at most %g um allowed" \
+            $widest $widest_cell $spread_limit]
     }
 
     # Ties: each spare input on a tie of its own island, outputs open

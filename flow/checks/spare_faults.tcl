@@ -51,9 +51,13 @@ foreach inst [$block getInsts] {
         dict incr alone [lindex $near 0]
     }
 }
+set keep [list [regsub {^(spare_[0-9]+)_.*$} $::env(OPEN_PIN) {\1}]]
+if {[info exists ::env(MOVE_CELL)]} {
+    lappend keep [regsub {^(spare_[0-9]+)_.*$} $::env(MOVE_CELL) {\1}]
+}
 set drop ""
 dict for {island count} $alone {
-    if {$drop eq "" || $count > [dict get $alone $drop]} {
+    if {$island ni $keep && ($drop eq "" || $count > [dict get $alone $drop])} {
         set drop $island
     }
 }
@@ -71,5 +75,34 @@ puts "faults: $drop removed, the only island within 150 um of [dict get $alone $
 lassign [split $::env(OPEN_PIN) /] inst_name pin
 [[$block findInst $inst_name] findITerm $pin] disconnect
 puts "faults: $::env(OPEN_PIN) left open"
+
+# Move one island cell 60 um east of its island centre
+# With n cells the centre follows the moved cell by 1/n, so the cell goes
+# n/(n-1) times as far from the mean of the others.
+if {[info exists ::env(MOVE_CELL)]} {
+    set inst [$block findInst $::env(MOVE_CELL)]
+    if {$inst eq "NULL"} {
+        error "faults: no cell $::env(MOVE_CELL)"
+    }
+    regexp {^(spare_[0-9]+)_} $::env(MOVE_CELL) -> island
+    set others [lsearch -all -inline -not [dict get $members $island] $inst]
+    set sum_x 0.0
+    set sum_y 0.0
+    foreach other $others {
+        set box [$other getBBox]
+        set sum_x [expr {$sum_x + ([$box xMin] + [$box xMax]) / 2.0}]
+        set sum_y [expr {$sum_y + ([$box yMin] + [$box yMax]) / 2.0}]
+    }
+    set micron [$block getDbUnitsPerMicron]
+    set count [expr {[llength $others] + 1}]
+    set box [$inst getBBox]
+    set rise [expr {abs(([$box yMin] + [$box yMax]) / 2.0 - $sum_y / [llength $others])}]
+    set offset [expr {60.0 * $micron * $count / ($count - 1) - $rise}]
+    set x [expr {round($sum_x / [llength $others] + $offset - [$box getDX] / 2.0)}]
+    set site [expr {round(0.48 * $micron)}]
+    $inst setPlacementStatus PLACED
+    $inst setLocation [expr {($x + $site - 1) / $site * $site}] [$box yMin]
+    puts [format "faults: %s moved 60 um east of the centre of %s" $::env(MOVE_CELL) $island]
+}
 
 write_def $::env(FAULTY_DEF)
