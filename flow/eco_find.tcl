@@ -1,8 +1,9 @@
-# Drivers of pins over the slew limit, at the slow corner
+# Drivers of pins over the slew limit or the load limit, at the slow corner
 #
 # Reads the routed DEF with the sign-off extraction (nominal rules, every
 # capacitance 12% up at slow) and writes the drivers of every pin whose slew
-# is over the limit less a margin, one per line.
+# is over the limit less a margin, and of every pin over its load limit,
+# one per line.
 
 foreach lef $::env(ECO_LEFS) {
     read_lef $lef
@@ -56,15 +57,33 @@ sta::redirect_string_begin
 report_check_types -max_slew -violators -digits 4
 set text [sta::redirect_string_end]
 
+# Pins over their load limit at this extraction, as sign-off reads them
+sta::redirect_string_begin
+report_check_types -max_capacitance -violators -digits 4
+set cap_text [sta::redirect_string_end]
+
 # Keep the drivers of standard-cell nets
 set drivers {}
 set count 0
+set cap_count 0
+set lines {}
 foreach line [split $text \n] {
-    if {![regexp {^(\S+)\s+([0-9.]+)\s+([0-9.]+)\s+(-?[0-9.]+)} $line -> name pin_limit slew slack]} {
+    lappend lines slew $line
+}
+foreach line [split $cap_text \n] {
+    lappend lines load $line
+}
+foreach {kind line} $lines {
+    if {![regexp {^(\S+)\s+([0-9.]+)\s+([0-9.]+)\s+(-?[0-9.]+)} $line -> name pin_limit value slack]} {
         continue
     }
-    incr count
-    puts "eco: $name $slew ns"
+    if {$kind eq "slew"} {
+        incr count
+        puts "eco: $name $value ns"
+    } else {
+        incr cap_count
+        puts "eco: $name $value pF, over its load limit of $pin_limit pF"
+    }
     set pin [get_pins $name]
     foreach driver [get_pins -of_objects [get_nets -of_objects $pin] -filter "direction == output"] {
         set cell [get_full_name [get_cells -of_objects $driver]]
@@ -78,5 +97,5 @@ foreach driver $drivers {
     puts $file $driver
 }
 close $file
-puts [format "eco: %d pins over %.3f ns (%.4f ns less %.0f%%) or a macro's own limit, %d drivers" \
-    $count $threshold $limit [expr {$::env(ECO_SLEW_MARGIN) * 100}] [llength $drivers]]
+puts [format "eco: %d pins over %.3f ns (%.4f ns less %.0f%%) or a macro's own limit, %d over their load limit, %d drivers" \
+    $count $threshold $limit [expr {$::env(ECO_SLEW_MARGIN) * 100}] $cap_count [llength $drivers]]

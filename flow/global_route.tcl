@@ -10,9 +10,19 @@ set_routing_layers -signal Metal2-Metal5 -clock Metal2-Metal5
 # and of Metal3 free, and 10% of the upper pair. The vertical tracks in the
 # gaps of the macro rows limit the route, and the earlier 0.65 on Metal2
 # left only a third of them. The placement keeps its own setting.
-set_global_routing_layer_adjustment Metal2 0.3
+# METAL2_ADJUSTMENT, where the flow settings give it, replaces the 30% on Metal2
+set metal2_adjustment 0.3
+if {[info exists ::env(METAL2_ADJUSTMENT)]} {
+    set metal2_adjustment $::env(METAL2_ADJUSTMENT)
+}
+set_global_routing_layer_adjustment Metal2 $metal2_adjustment
 set_global_routing_layer_adjustment Metal3 0.3
-set_global_routing_layer_adjustment Metal4-Metal5 0.1
+# UPPER_ADJUSTMENT, where the flow settings give it, replaces the 10% above
+set upper_adjustment 0.1
+if {[info exists ::env(UPPER_ADJUSTMENT)]} {
+    set upper_adjustment $::env(UPPER_ADJUSTMENT)
+}
+set_global_routing_layer_adjustment Metal4-Metal5 $upper_adjustment
 
 # Buffer each input port that reaches logic directly
 # Sign-off wants a buffer at every port that switches, and setup repair

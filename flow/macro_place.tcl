@@ -59,17 +59,28 @@ proc put_macro {wrapper kind x y orientation} {
     puts [format "macro %-20s %-3s at %8.2f %8.2f" $wrapper $orientation $x $y]
 }
 
+# Data column of the lane rows
+# DATA_COLUMN_OFFSET moves the data macros of rows 1 and 2 east of the core
+# edge, for routing in the west margin beside the two rows back to back (0
+# where unset). The north row, row 3 and the pins keep their places.
+set data_offset 0.0
+if {[info exists ::env(DATA_COLUMN_OFFSET)]} {
+    set data_offset $::env(DATA_COLUMN_OFFSET)
+}
+set lane_data_x [geometry::site_up [expr {$geometry::data_x + $data_offset}]]
+set west_channel_left [expr {$lane_data_x + [geometry::width data]}]
+
 # North row: lane 1 epoch 0 data and the epoch 0 samples, pins down
 put_macro u_store_l1_e0_data data $geometry::data_x $geometry::north_y R0
 put_macro u_log_e0_sample sample $geometry::sample_x $geometry::north_y R0
 
 # Row 1: lane 1 epoch 1 data and check, epoch 0 tags, pins up
-put_macro u_store_l1_e1_data data $geometry::data_x $geometry::row1_top MX
+put_macro u_store_l1_e1_data data $lane_data_x $geometry::row1_top MX
 put_macro u_store_l1_e1_check check $geometry::middle_check_x $geometry::row1_top MX
 put_macro u_log_e0_tag tag $geometry::tag_x $geometry::row1_top MX
 
 # Row 2: lane 0 epoch 0 data and check, epoch 1 tags, pins down
-put_macro u_store_l0_e0_data data $geometry::data_x $geometry::row2_y R0
+put_macro u_store_l0_e0_data data $lane_data_x $geometry::row2_y R0
 put_macro u_store_l0_e0_check check $geometry::middle_check_x $geometry::row2_y R0
 put_macro u_log_e1_tag tag $geometry::tag_x $geometry::row2_y R0
 
@@ -98,7 +109,7 @@ put_macro u_store_l1_e0_check check $geometry::south_check_x $upper_check_y R0
 puts [format "bands: lane 1 %.1f um, lane 0 %.1f um, index %.1f um; channels %.1f and %.1f um" \
     [expr {$geometry::band1_high - $geometry::band1_low}] [expr {$geometry::band0_high - $geometry::band0_low}] \
     [expr {$index_e0_y - $geometry::index_band_low}] \
-    [expr {$geometry::west_channel_right - $geometry::west_channel_left}] \
+    [expr {$geometry::west_channel_right - $west_channel_left}] \
     [expr {$geometry::east_channel_right - $geometry::east_channel_left}]]
 
 # Keep the channels through the macro rows for routing
@@ -112,6 +123,16 @@ proc soft_blockage {x1 y1 x2 y2} {
     $blockage setSoft
     puts [format "channel %.1f %.1f %.1f %.1f kept for routing" $x1 $y1 $x2 $y2]
 }
-soft_blockage $geometry::west_channel_left $geometry::row2_y $geometry::west_channel_right $geometry::row1_top
+soft_blockage $west_channel_left $geometry::row2_y $geometry::west_channel_right $geometry::row1_top
 soft_blockage $geometry::east_channel_left $geometry::row2_y $geometry::east_channel_right $geometry::row1_top
 soft_blockage $geometry::west_channel_left $geometry::row3_y $geometry::west_channel_right $geometry::row3_top
+if {$lane_data_x > $geometry::data_x} {
+    soft_blockage $geometry::core_left $geometry::row2_y $lane_data_x $geometry::row1_top
+}
+
+# The gap between the keep-out and the index pair, the west entrance of the
+# index band, is kept for routing where SOUTH_GAP_CHANNEL is 1
+if {[info exists ::env(SOUTH_GAP_CHANNEL)] && $::env(SOUTH_GAP_CHANNEL)} {
+    soft_blockage [expr {$geometry::keepout_width + $geometry::keepout_gap}] $geometry::core_bottom $geometry::index_x \
+        [expr {$index_e0_y + [geometry::height index]}]
+}

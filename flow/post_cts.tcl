@@ -93,6 +93,12 @@ foreach clock {clk ring_clk} {
 }
 estimate_parasitics -placement
 
+# Slew and load rule on setup-critical drivers, where the flow settings ask for it
+if {[info exists ::env(CRITICAL_SLACK_NS)]} {
+    source [file join $::env(FLOW_DIR_ELGAFAR) critical_drivers.tcl]
+    limit_critical_drivers "after the tree"
+}
+
 # Repair setup, then hold with its margin, then legalize
 repair_timing_helper -setup
 repair_timing_helper -hold

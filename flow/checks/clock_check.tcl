@@ -28,6 +28,15 @@ proc pass {message} {
 set skew_limit 0.3
 set insertion_share 0.4
 set periods {clk 7.5 ring_clk 40.0}
+# A grade's constraints and core period, where given
+if {[info exists ::env(CLOCK_SDC)]} {
+    set clock_sdc $::env(CLOCK_SDC)
+} else {
+    set clock_sdc flow/elgafar_cre.sdc
+}
+if {[info exists ::env(CLK_PERIOD)]} {
+    dict set periods clk $::env(CLK_PERIOD)
+}
 
 # Read the layout and one corner
 switch -- $corner {
@@ -49,7 +58,7 @@ puts "clock check: $::env(DEF) at the $corner corner"
 set ::clock_tree_built 1
 set ::env(SIGNOFF_MODE) func
 cd $project_dir
-read_sdc flow/elgafar_cre.sdc
+read_sdc $clock_sdc
 set_propagated_clock [all_clocks]
 if {[info exists ::env(SPEF)] && $::env(SPEF) ne ""} {
     read_spef $::env(SPEF)
