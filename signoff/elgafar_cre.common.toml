@@ -1,4 +1,4 @@
-# Elgafar-CRE sign-off settings shared by both revisions
+# Elgafar-CRE sign-off settings shared by every revision and grade
 
 [[macro]]
 name = "RM_IHPSG13_1P_256x64_c2_bm_bist"
@@ -10,16 +10,6 @@ name = "RM_IHPSG13_1P_64x64_c2_bm_bist"
 name = "RM_IHPSG13_2P_256x32_c2_bm_bist"
 [[macro]]
 name = "RM_IHPSG13_2P_256x16_c2_bm_bist"
-
-[[mode]]
-name = "func"
-sdc = ["flow/elgafar_cre.sdc"]
-[[mode]]
-name = "scan_shift"
-sdc = ["flow/elgafar_cre.sdc"]
-[[mode]]
-name = "scan_capture"
-sdc = ["flow/elgafar_cre.sdc"]
 
 # Board-side drive and load of every port; the accelerator, front-end and
 # ring neighbours sit next to the block, so a mid-size buffer and 10 fF

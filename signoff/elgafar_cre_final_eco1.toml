@@ -1,4 +1,4 @@
-include = ["signoff/elgafar_cre.limits.toml", "signoff/elgafar_cre.common.toml"]
+include = ["signoff/elgafar_cre.limits.toml", "signoff/elgafar_cre.common.toml", "signoff/elgafar_cre.modes.toml"]
 name = "elgafar_cre-$rev"
 design = "eco/final-eco1.json"
 patience = 3
