@@ -9,9 +9,9 @@ export SDC_FILE = $(FLOW_DIR)/elgafar_cre_150.sdc
 export ELGAFAR_SDC = $(SDC_FILE)
 
 # Timing at the grade's period
-# The steps time and repair as sign-off will read the layout (its extraction
-# corner and derates), and setup repair keeps 1% of the period in hand.
-export PNR_AIM = 1
+# The steps time and repair the layout as sign-off will read it (its
+# extraction corner and derates, set in tools/grade.mk), and setup repair
+# keeps 1% of the period in hand.
 export SETUP_SLACK_MARGIN = 0.07
 
 # Slew and load rule on setup-critical drivers (flow/critical_drivers.tcl)
@@ -25,16 +25,7 @@ export CRITICAL_SLEW_NS = 0.75
 export FLOW_DIR_ELGAFAR = $(FLOW_DIR)
 
 # Clock tree
-# Timed as sign-off will read it, the tree builder spent skew on data paths
-# of its own choosing: 0.83 to 0.89 ns between the earliest and the latest
-# register of clk, against 13 to 18 ps without, and over the 0.3 ns of the
-# project's own clock check. Its skew is bounded to 0.15 ns; at 0.08 ns the
-# tree's insertion grew from 2.1 to 3.2 ns and setup failed by 0.7 ns. The
-# SRAM clocks still move ahead of the register leaves after the tree, as in
-# the 133 MHz revisions (flow/post_cts.tcl), and hold repair and sign-off
-# check hold at their inputs. The arguments repeat the cluster size and
-# buffer distance, which CTS_ARGS replaces.
-export CTS_ARGS = -sink_clustering_size 8 -distance_between_buffers 100 -max_skew 0.15
+# The tree's skew is bounded in tools/grade.mk, with its reasons.
 
 # Floorplan
 # The data macros of rows 1 and 2 stand 6.72 um (14 sites) east of the core
