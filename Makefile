@@ -37,7 +37,7 @@ rev-sources:
 .PHONY: synth floorplan place equivalence early floorplan-check bench model ci-flow \
     ci function function-final function-eco1 function-spare function-150 unit model-test sim-checks cts grt route eco eco1 spare final gds layout-check \
     picture picture-eco1 picture-spare spare-table floorplan-check-faults signoff signoff-rev rev-sources compare-revisions views views-check \
-    path-classes grade-bench
+    path-classes grade-bench picture-grade
 
 # Synthesized netlist and its constraints
 synth: $(SYNTH_DIR)/elgafar_cre.v
@@ -191,6 +191,16 @@ picture-spare: $(SPARE_DONE)
 	    -rd cells=$(ORFS_RESULTS)/spare_cells.txt -rd lyp=$(FLOW_HOME)/platforms/ihp-sg13g2/sg13g2.lyp \
 	    -rd out=doc/layout-$(REV).png
 
+# Layout picture of a grade revision with its spare islands marked
+GRADE_SPARE_CELLS = $(ORFS_RESULTS)/spare_cells.txt
+
+picture-grade: $(FINAL_GDS)
+	@[ -n "$(GRADE)" ] || { echo "picture-grade: $(REV) is not a grade revision"; exit 1; }
+	grep -o "^ *- spare_[0-9]*_[a-z_0-9]* sg13g2_" $(FINAL_DEF) | awk '{ print $$2 }' > $(GRADE_SPARE_CELLS)
+	QT_QPA_PLATFORM=offscreen klayout -zz -r flow/functional_eco/eco_picture.py -rd gds=$(FINAL_GDS) -rd def=$(FINAL_DEF) \
+	    -rd cells=$(GRADE_SPARE_CELLS) -rd lyp=$(FLOW_HOME)/platforms/ihp-sg13g2/sg13g2.lyp \
+	    -rd out=doc/layout-$(REV).png
+
 # Table of the spare islands of both spare revisions for the integration guide
 SPARE_TABLES = $(foreach rev,base-spare final-spare,$(ORFS_WORK)/results/ihp-sg13g2/elgafar_cre/$(rev)/spare_islands.tsv)
 
@@ -268,7 +278,7 @@ grade-bench: $(REV_SOURCES)
 
 # Die, pins and keep-out of every other revision against the base
 REVISION_RESULTS = $(BUILD)/orfs/results/ihp-sg13g2/elgafar_cre
-COMPARED_REVISIONS = final base-eco1 final-eco1 base-spare final-spare
+COMPARED_REVISIONS = final base-eco1 final-eco1 base-spare final-spare base-150 final-150
 
 compare-revisions:
 	@status=0; \
@@ -286,7 +296,7 @@ compare-revisions:
 # earlier one fails.
 # SIGNOFF_JOBS revisions are signed off side by side, each with its own log
 # in the build folder, printed when all have finished.
-REVISIONS = base final base-eco1 final-eco1 base-spare final-spare
+REVISIONS = base final base-eco1 final-eco1 base-spare final-spare base-150 final-150
 SIGNOFF_JOBS ?= 1
 
 signoff:
