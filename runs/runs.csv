@@ -64,3 +64,19 @@ run,commit,stage,wns_ns,tns_ns,hold_ns,overflow,drc,area_um2,utilization_pct,cel
 020-spare-cells,c5af09b,spare,0.235,0.00,0.077,0,0,503264,47.0,28503,final spare on the routed final ECO 1: 79 islands (1185 cells), 316 tie nets routed, 1876 decap taken out; SIGNOFF PASS elgafar_cre-final-spare with --record; utilization and cells without spares 47.0% and 27318
 021-release-1.2,11b2f0f,spare,0.546,0.00,0.060,0,0,497318,46.5,28207,base spare from a clean checkout: make signoff PASS on all six configurations and --release SIGNOFF PASS; views built and checked
 021-release-1.2,11b2f0f,spare,0.235,0.00,0.077,0,0,503264,47.0,28503,final spare from the same checkout: --release SIGNOFF PASS; pins and keep-out equal to the base; views built and checked
+022-release-1.2-at-150,5b42407,spare,-0.288,-2.445,,,,,,,"base spare of 1.2 timed at 6.667 ns on sign-off's extraction: 24 failing endpoints, worst u_cdc injection mask to the store ports behind a scan flip-flop's Q on 214 fF; largest slew on the 100 worst paths 1.605 ns"
+022-release-1.2-at-150,5b42407,spare,-0.598,-6.217,,,,,,,"final spare of 1.2 at 6.667 ns: 46 failing endpoints, worst u_capture to u_index through two a21oi_1 on 145 and 102 fF; largest slew 2.016 ns; no class asks for an RTL change"
+023a-grade-first,864f9c3,route,-0.299,,0.055,514,0,,,,"final 150 with the 133 MHz settings and the grade's constraints (base: +0.387 ns, hold +0.082, overflow 575); sign-off timing only; the cancel run of the bench fails under sign-off (tb/pending)"
+023b-grade-region-adjustment,864f9c3,grt,0.13,,,5918,,,,,"timing aim, setup margin 0.07, slew and load rule, data macros rows 1-3 moved 6.72 um, south gap kept, region adjustment 0 over channels: overflow 6523 (base) and 5918; region adjustment dropped"
+023c-grade-no-region,864f9c3,grt,0.15,,,654,,,,,"023b without the region adjustment: overflow 1645 (base) and 654; row 3's narrowed channel overflows"
+023d-grade-spares,864f9c3,grt,0.17,,,598,,,,,"spares planned after global placement, row 3 data macro back at the edge, 100 router rounds: overflow 951 (base) and 598, 810 of the base's in row 3's channel and east margin"
+023e-grade-north-fence,864f9c3,place,,,,,,,,,"ring, crossing, status and restore registers fenced north of row 3: global placement stops (GPL-0301), dropped"
+023f-grade-index-channel,864f9c3,grt,-0.83,,,11980,,,,,"the channel above the index pair kept for routing: final global route fails, logic pushed into band 0; dropped"
+023g-grade-metal2,864f9c3,route,0.130,0.00,0.066,84,0,,,,"Metal2 reserve 20%: overflow 136 (base) and 84; sign-off timing +0.327 / +0.130, hold +0.063 / +0.066; one buf_1 at 312 fF over its 300 fF limit, taken by the routed ECO since"
+023h-grade-upper-layers,864f9c3,grt,0.01,,,60,,,,,"Metal4 and Metal5 reserve 5%: overflow 84 (base) and 60, all within the raw tracks"
+023i-grade-channel-mouths,864f9c3,grt,-0.83,,,101,,,,,"channels 15 um into the bands: overflow 140 (base) and 101, final setup -0.83 at global route; dropped"
+023j-grade-metal2-15,864f9c3,grt,-0.01,,,55,,,,,"Metal2 reserve 15%: overflow 102 (base) and 55, no gain; back to 20%"
+023k-grade-channel-rows,864f9c3,grt,-1.07,,,31,,,,,"no rows in the channels (overflow 95 / 31, final setup -1.07), then in row 3's channel only (74 / 67, -1.43 / -0.49): the clock tree lost its way across; dropped"
+023l-grade-tree-skew,864f9c3,grt,0.30,,,64,,,,,"tree skew bounded to 0.15 ns (it had spent 0.83 to 0.89 ns): global route +0.34 / +0.30, overflow 132 / 64; 0.08 ns and evening the tree after the SRAM moves both broke setup"
+023m-grade-signed,fd1f97e,route,0.367,0.00,0.054,85,0,522914,48.7,28926,"base 150: sign-off +0.367 ns, hold +0.054, IR 0.121%, 36.7 mW, 89 islands (1335 spares, 18.3 um spread); verdict open on the cancel run (tb/pending); overflow 85 within the raw tracks"
+023m-grade-signed,fd1f97e,route,0.287,0.00,0.079,87,0,528883,49.4,29649,"final 150: sign-off +0.287 ns, hold +0.079, IR 0.111%, 49.6 mW, 81 islands (1215 spares); own clock check register skew 0.441 ns over its 0.3 ns; overflow 87 within the raw tracks"
