@@ -711,6 +711,16 @@ The spare revisions of release 1.2 (base spare and final spare) add only
 unconnected spare cells to base ECO 1 and final ECO 1. They read the same
 ``ID`` and behave exactly as those two revisions.
 
+The 150 MHz grade of release 2.0 (base 150 and final 150) is base ECO 1 and
+final ECO 1 synthesized and laid out anew for a ``clk`` of up to 150 MHz;
+its RTL is theirs, unchanged. It reads the same ``ID`` (``0x4352_0101`` and
+``0x4352_0102``), and every register, port and cycle count is that of its
+ECO 1 revision: software sees no difference between a grade and its 133 MHz
+revision, and only the part number of the chip tells them apart. The
+``ring_clk`` limit of 25 MHz and the 16 ``ring_clk`` periods in which a
+frame reaches the core are unchanged; at 150 MHz a control transfer takes
+the same six ``ring_clk`` periods.
+
 Software that needs the cancel checks that ``ID`` bits 15:8 are 1 or more.
 On a 1.0 revision it cancels an armed injection with a core reset. On base
 1.0, program ``FILL_LEVEL`` to 242 or less before relying on full replay of a

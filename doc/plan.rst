@@ -238,6 +238,38 @@ Clock-domain crossings
    has a bounded maximum delay of one ``clk`` period, so that the holding
    register settles well inside the two-flop synchronizer's delay.
 
+At 150 MHz (release 2.0). The grade keeps every budget above and shortens
+the cycle to 6.667 ns (20/3 ns, written 6.666667 ns in the constraints so
+that 40 ns is six ``clk`` periods). Setup uncertainty stays 0.225 ns, the
+specification's floor, which is more than 3% of the new period.
+
+SRAM read path
+   Read data 5.04 to 5.39 ns after the clock at slow, 5.66 ns with the late
+   derate. Less 0.225 ns of uncertainty, about 0.15 ns of register setup and
+   0.1 ns of wire, about 0.5 ns remain, and the macro clock's lead over the
+   register leaves (0.3 ns, as before) brings it to about 0.8 ns. The
+   capturing register must stand at the macro's pin edge with no logic in
+   front, as it does; no gate may be added on this path.
+
+Register to register
+   6.667 ns less 0.225 ns of uncertainty and about 0.35 ns of clock-to-output
+   and setup leave about 6.1 ns of logic and wire at slow. At 133 MHz the
+   worst paths spent up to 2 ns of that on slews of 1 to 2 ns behind
+   single-drive gates on 75 to 256 fF of wire (run 022). The grade's layout
+   holds every driver on a path with less than 0.5 ns of slack to 35 fF per
+   unit of drive and every data slew of ``clk`` to 0.75 ns at slow (section
+   150 MHz grade).
+
+Port budgets
+   Unchanged in ns: 3.0 ns outside for the accelerator, 3.75 ns for the
+   front-end and upset inputs, 18 ns for the ring. Inside the block that
+   leaves 3.67 ns (accelerator) and 2.92 ns (front-end) for a buffer, a wire
+   and a register, counted from the mean clock arrival at the port
+   registers. The scan ports keep 1.875 ns in functional and capture modes.
+
+Clock-domain crossings
+   Bounded to one ``clk`` period of the grade, 6.667 ns.
+
 Memories
 --------
 
@@ -520,3 +552,86 @@ Every spare cell and tie net begins with ``spare_``: a cell is
 ``NN`` numbers the island from the south-west. Spare cells are left out of
 the placed-cell count and the utilization (46.5% base and 47.0% final
 without them).
+
+The 150 MHz grade plans its islands before detailed placement, with the
+same mix, ties and reaches (150 um to every logic cell, 120 um to the
+cells near ring, crossing, sequencer and status flip-flops), and every cell
+of an island within 40 um of its centre. Right after global placement and
+scan stitching the plan takes the fewest centres over the placed cells and
+over points every 10 um along the rows, since repair and the clock tree
+also put cells where placement left the rows empty (three repair buffers
+in row 3's channel were beyond 150 um when the channels had no points); a cell that global placement left off the rows counts
+at the nearest row. Each island is then one block of three rows (two in a
+narrow place), 34 um wide, fixed, at the cheapest spot near its centre, so
+its cells lie within 18.3 um of it; ``dont_touch`` keeps repair, the clock
+tree and hold repair off the spares and their tie nets, and the flip-flops
+stay off the chains, which are stitched before. Decap comes after, before
+detailed routing. The grade has 82 islands (base, 1,230 cells) and 83
+(final, 1,245), more than 1.2's 74 and 79 since the row points count too;
+the decap falls from 1,106 to 961 pF (final). The floorplan check holds the
+grade to the 40 um (``SPARE_SPREAD_UM``) and was seen to fail with one
+island cell moved 60 um away (``make floorplan-check-faults
+REV=final-150``).
+
+150 MHz grade
+-------------
+
+Release 2.0 is a faster grade of both revisions for the same chip slot:
+base 150 and final 150 carry the RTL of base ECO 1 and final ECO 1
+unchanged and are synthesized, placed and routed anew for ``clk`` at
+150 MHz, in the outline, pins, pin order and keep-out of release 1.2. Their
+flow settings are those of the 133 MHz revisions with the changes below,
+each in ``flow/config_150.mk`` with its reason. The 133 MHz revisions keep
+their own settings and rebuild as before.
+
+Where the 133 MHz layouts stood. Timed with the grade's constraints on
+sign-off's extraction, the routed 1.2 layouts missed by 0.288 ns (base) and
+0.598 ns (final), with 24 and 46 failing endpoints (run 022). No path class
+missed by logic depth: every failing path carried single-drive gates or
+register outputs on 75 to 256 fF with slews of 1.0 to 2.0 ns at slow. The
+SRAM read paths kept +0.26 ns or more, and no SRAM write path was among the
+100 worst. None of the classes asked for an RTL change, so the grade has
+none: the fixes are in the floorplan, placement, repair and clock tree, in
+that order.
+
+Floorplan. The macros keep their rows. The data macros of rows 1 and 2
+stand 6.72 um east of the core edge, which widens the west margin beside
+the two rows back to back from 10 to 17 um; the step is the largest that
+keeps every macro edge 4 um from the TopMetal1 straps, short of 28 um. The
+gap between the keep-out and the index pair, the west entrance of the index
+band, is kept for routing like the channels through the macro rows. The
+register-to-macro-pin distance needed nothing: every macro output is
+captured at the macro's pin edge, and the read paths meet with room.
+
+Placement. The spare islands are planned on the globally placed cells and
+placed before repair, the clock tree and detailed placement (section Spare
+cells, and below). Global placement, legalization and repair then work
+around them.
+
+Repair. Two rules come before setup repair, after placement and after the
+clock tree (``flow/critical_drivers.tcl``): every cell output on a path
+with less than 0.5 ns of slack drives at most 35 fF per unit of its drive
+strength, and every data path of ``clk`` keeps its slews under 0.75 ns at
+slow. The load limit goes on the driver's pin for the flow's session only,
+never into the constraints, and repair upsizes the driver or buffers its
+net. The steps time and repair the layout as sign-off will read it (its
+extraction corner and derates) and keep 1% of the period (0.07 ns) in hand.
+The slow corner's extraction is 12% above the flow's own, which had
+hidden 0.4 ns of the 133 MHz layouts' misses (run 022). The ECO on the
+routed database now also takes every driver over its load limit at
+sign-off's extraction.
+
+Clock tree. Timed as sign-off reads it, the tree builder spent skew on
+paths of its own choosing (0.83 to 0.89 ns between the earliest and the
+latest register of ``clk``), so its skew is bounded to 0.15 ns. The SRAM
+clocks move ahead of the register leaves after the tree, as at 133 MHz, for
+the read paths; hold repair and sign-off check hold at the macro inputs.
+
+Global route. Row 3 is the one passage between the south band (index,
+south check macros, ring pins) and the lanes: its channel of 149 um and the
+two die margins carried most of the overflow. The router gets 100 rounds in
+place of 30 (it was still gaining when it stopped), Metal2 keeps 20% of its
+capacity for pin access in place of 30%, and Metal4 and Metal5, which reach
+no pin, 5% in place of 10%. What is left lies at the mouth of row 3's
+channel in band 0, where the TopMetal1 straps' stacked vias to the rails
+take most of the vertical tracks of their gcell columns (run 023).

@@ -66,3 +66,18 @@ the functional ECO stage (``flow/functional_eco/README.rst``), and
      - the ``fillreset`` and ``cancel`` runs (``tb/eco1_runs.svh``), ``+revision`` for the expected ``ID``, ``FILL_LEVEL`` and cancel, and the runs table
    * - ``tests/xprop/``
      - ``scan_out`` left out of the four-state check of a netlist with scan chains, so that the check runs on the routed ECO netlists
+
+150 MHz grade (release 2.0)
+---------------------------
+
+``REV=base-150`` and ``REV=final-150`` take the sources of base ECO 1 and
+final ECO 1 (``base-eco1.patch``, and ``final.patch`` with
+``final-eco1.patch``) with no patch of their own: the grade changes no
+RTL, bench or test. They are synthesized, placed and routed anew by the
+flow with the grade's constraints and settings (*Elgafar-CRE implementation
+plan*, section 150 MHz grade). ``base-150.json`` and ``final-150.json`` are
+their design descriptions for ``signoff/elgafar_cre_base_150.toml`` and
+``signoff/elgafar_cre_final_150.toml``; they differ from those of ECO 1
+only in the sources' folder, the ``clk`` period of 6.666667 ns and the
+constraints file.
+
