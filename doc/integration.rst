@@ -620,3 +620,60 @@ one load free, and a spare input that is given up frees a load on its tie.
 The fix is then signed off with ``[frozen] keep = ["base_layers"]``
 against the spare revision, which holds every cell, fill included, in
 place.
+
+Release 2.0
+~~~~~~~~~~~
+
+Release 2.0 adds a 150 MHz grade of both revisions, base 150 and final
+150, for a chip that runs ``clk`` at up to 150 MHz. Each is its ECO 1
+revision's RTL, unchanged, synthesized, placed and routed anew, with its
+own spare islands (same mix and naming as release 1.2). Function, ``ID``,
+registers and cycle counts are those of base ECO 1 and final ECO 1.
+
+What changes for you: every view but the LEF's outline, pins and
+obstructions. ``make views REV=base-150`` (or ``final-150``) writes them
+into ``build/views/REV``. The Liberty views and the constraints by mode
+are written at the grade's period (``clk`` 6.667 ns in func and
+scan_capture, 40 ns in scan_shift, ``ring_clk`` 40 ns); time the chip with
+them at 150 MHz. The netlists, GDS and parasitics are new, so rerun LVS,
+antenna and timing on them, and balance your tree to the new insertion
+delays below. Power at 150 MHz on the workload run is 36.7 mW (base) and
+49.6 mW (final), against 33.0 and 43.5 mW of the 133 MHz revisions; the
+leakage is 30 uW for each.
+
+What does not change: the outline, every pin and its order, the keep-out,
+the supply pins on TopMetal1 and the grid's pitch, the port budgets in ns,
+``ring_clk`` and the scan shift rate. ``make compare-revisions`` compares
+both grades with the base pin by pin and the keep-out, and the view check
+holds each LEF to the pin table above.
+
+.. list-table::
+   :header-rows: 1
+
+   * - figure, run 023m
+     - base 150
+     - final 150
+   * - setup slack inside the block, slow, at 6.667 ns
+     - +0.367 ns
+     - +0.287 ns
+   * - hold slack inside the block, fast
+     - +0.054 ns
+     - +0.079 ns
+   * - ``clk`` insertion, mean of the port registers, slow / typical / fast
+     - 2.213 / 1.376 / 0.915 ns (1.2: 2.224 ns slow)
+     - 2.297 / 1.420 / 0.940 ns (1.2: 2.538 ns slow)
+   * - ``clk`` port registers, largest distance from the mean, slow
+     - 0.181 ns
+     - 0.345 ns
+   * - ``ring_clk`` insertion, mean of the port registers, slow / typical / fast
+     - 1.598 / 1.013 / 0.692 ns
+     - 1.536 / 0.978 / 0.673 ns
+   * - islands, spare cells
+     - 89, 1,335
+     - 81, 1,215
+   * - static IR drop, ideal supplies at the pins
+     - 0.121% (1.45 mV)
+     - 0.111% (1.33 mV)
+   * - view check, largest difference over 944 port checks
+     - 7.0 ps slow, 4.5 ps fast
+     - 7.1 ps slow, 3.7 ps fast

@@ -85,3 +85,87 @@ Attempts
      - 85 / 87
      - flow +0.35 / +0.30 ns
      - three repair buffers in row 3's channel had stood 156 to 163 um from every island in 023l; this is the layout that is signed off
+
+Runs 023a to 023l ran with the settings each describes on top of commit
+``864f9c3``; 023m is the flow of commit ``fd1f97e`` (the layout of commit
+``1c277f0``, rebuilt at ``fd1f97e``, has the same DEF).
+
+Result (023m)
+-------------
+
+Sign-off with ``--record`` (``build/signoff/full-base-150`` and
+``full-final-150``) passed lock, design, size, equivalence, rtl, structure,
+crossings, frozen (pins, pin order, outline of 1.2), placement, macros,
+grid, routing, antenna, power, ir, drc, lvs, corners, parasitics, slack,
+clocks, electrical, constrained, exceptions and sdc on both; bench,
+goals, coverage, mutants and gate-level simulation stand on the cancel run
+that sign-off cannot pass at 150 MHz (``tb/pending``, README status), and
+``make grade-bench`` passes that run at 6.666667 ns and 1 fs on final 150
+(``GRADE BENCH PASS ... injections_after_cancel 0``).
+
+.. list-table::
+   :header-rows: 1
+
+   * - figure
+     - base 150
+     - final 150
+   * - setup slack, slow, func and scan_capture
+     - +0.367 ns
+     - +0.287 ns
+   * - worst setup path
+     - ``u_seq.u_copy2.upset_current[3]`` to ``g_port[3].u_port.sram_address[6]``
+     - ``u_restore.g_lane[1].crc[31]`` to ``u_seq.u_copy2.registers[5]`` (verify's CRC match into the voted state, 17 cells, largest slew 0.45 ns)
+   * - hold slack, fast, every mode
+     - +0.054 ns
+     - +0.079 ns
+   * - worst hold path
+     - ``u_index.write_data[34]`` into ``u_index_e0`` (SRAM data pin)
+     - ``g_port[3].u_port.sram_check[15]`` into ``u_store_l1_e1_check``
+   * - failing endpoints, TNS
+     - 0, 0
+     - 0, 0
+   * - largest slew on the 100 worst paths (run 022: 1.605 / 2.016 ns)
+     - 0.583 ns, 1 path above 0.5 ns
+     - 0.615 ns, 15 paths above 0.5 ns
+   * - worst class (``make path-classes`` on sign-off's extraction)
+     - ``u_seq`` to the store port address, +0.367 ns
+     - ``u_restore`` to ``u_seq``, +0.287 ns
+   * - SRAM read paths, worst
+     - +0.439 ns (log sample)
+     - +0.295 ns (store check)
+   * - global route overflow above the adjusted capacity
+     - 85 tracks, every edge with free tracks
+     - 87 tracks, the same
+   * - router violations, DRC markers, LVS
+     - 0, 0, pass
+     - 0, 0, pass
+   * - static IR drop, power, leakage
+     - 0.121%, 36.7 mW, 30 uW
+     - 0.111%, 49.6 mW, 30 uW
+   * - islands, spare cells, farthest cell from its centre, reach
+     - 89, 1,335, 18.3 um, 141.1 um
+     - 81, 1,215, 18.3 um, 142.4 um
+   * - utilization without spares, logic cells
+     - 48.7%, 28,926
+     - 49.4%, 29,649
+   * - own clock check, register skew of ``clk`` at slow
+     - 0.288 ns (limit 0.3)
+     - 0.441 ns, fails
+   * - equivalence of the placed netlist (spares in it), simulation checks
+     - pass, pass
+     - pass, pass
+   * - view check, largest difference over 944 port checks
+     - 7.0 ps slow, 4.5 ps fast
+     - 7.1 ps slow, 3.7 ps fast
+
+``make floorplan-check-faults REV=final-150`` removed the island that
+reaches the most cells, opened one spare input and moved
+``spare_20_flop_set`` 60 um from its centre; the check failed on all three
+(701 cells beyond 150 um).
+
+Left open: the overflow above (the straps' via columns at row 3's channel
+mouth, which neither layer reserves, row cuts nor longer channels cured
+without breaking the clock tree or setup), and the final grade's register
+skew of 0.441 ns, whose latest registers (the logger's, beside the log
+macros) come 0.34 ns after the mean; the tree builder itself put the
+registers 0.31 ns apart by its own timer before the SRAM clocks moved.
