@@ -568,7 +568,8 @@ tree and hold repair off the spares and their tie nets, and the flip-flops
 stay off the chains, which are stitched before. Decap comes after, before
 detailed routing. The grade has 82 islands (base, 1,230 cells) and 83
 (final, 1,245), more than 1.2's 74 and 79 since the row points count too;
-the decap falls from 1,106 to 961 pF (final). The floorplan check holds the
+the decap is 990 pF (base) and 961 pF (final), against 1,123 and 1,106 pF
+on the grade's first layouts without spares (run 023a). The floorplan check holds the
 grade to the 40 um (``SPARE_SPREAD_UM``) and was seen to fail with one
 island cell moved 60 um away (``make floorplan-check-faults
 REV=final-150``).
@@ -634,4 +635,14 @@ place of 30 (it was still gaining when it stopped), Metal2 keeps 20% of its
 capacity for pin access in place of 30%, and Metal4 and Metal5, which reach
 no pin, 5% in place of 10%. What is left lies at the mouth of row 3's
 channel in band 0, where the TopMetal1 straps' stacked vias to the rails
-take most of the vertical tracks of their gcell columns (run 023).
+take most of the vertical tracks of their gcell columns (run 023): 85
+tracks (base) and 87 (final) above the adjusted capacity, with free tracks
+on every such edge, and detailed routing ends clean. That is short of the
+aim of no overflow before detailed routing, and stays open.
+
+Result (run 023m). Setup +0.367 ns (base) and +0.287 ns (final) at slow
+with 5% OCV, hold +0.054 and +0.079 ns at fast, no failing endpoint; the
+largest slew on the 100 worst paths fell from 1.605 and 2.016 ns to 0.583
+and 0.615 ns. The final grade's register skew of ``clk`` at slow is
+0.441 ns, over the own clock check's 0.3 ns; sign-off's check of the port
+registers passes.
