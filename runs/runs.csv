@@ -80,3 +80,5 @@ run,commit,stage,wns_ns,tns_ns,hold_ns,overflow,drc,area_um2,utilization_pct,cel
 023l-grade-tree-skew,864f9c3,grt,0.30,,,64,,,,,"tree skew bounded to 0.15 ns (it had spent 0.83 to 0.89 ns): global route +0.34 / +0.30, overflow 132 / 64; 0.08 ns and evening the tree after the SRAM moves both broke setup"
 023m-grade-signed,fd1f97e,route,0.367,0.00,0.054,85,0,522914,48.7,28926,"base 150: sign-off +0.367 ns, hold +0.054, IR 0.121%, 36.7 mW, 89 islands (1335 spares, 18.3 um spread); verdict open on the cancel run (tb/pending); overflow 85 within the raw tracks"
 023m-grade-signed,fd1f97e,route,0.287,0.00,0.079,87,0,528883,49.4,29649,"final 150: sign-off +0.287 ns, hold +0.079, IR 0.111%, 49.6 mW, 81 islands (1215 spares); own clock check register skew 0.441 ns over its 0.3 ns; overflow 87 within the raw tracks"
+024-release-2.0,6a66896,signoff,0.367,0.00,0.054,85,0,522914,48.7,28926,"base 150 from a clean checkout: SIGNOFF OPEN on the cancel run only, own checks and grade bench pass; all six released configurations SIGNOFF PASS and MAKE SIGNOFF PASS; --release FAIL on the open items"
+024-release-2.0,6a66896,signoff,0.287,0.00,0.079,87,0,528883,49.4,29649,"final 150 from the same checkout: SIGNOFF OPEN on the cancel run only; own clock check fails (register skew 0.441 ns, limit 0.3), so make signoff fails here"
