@@ -25,7 +25,17 @@ export CRITICAL_SLEW_NS = 0.75
 export FLOW_DIR_ELGAFAR = $(FLOW_DIR)
 
 # Clock tree
-# The tree's skew is bounded in tools/grade.mk, with its reasons.
+# The tree's skew is bounded in tools/grade.mk, with its reasons. After the
+# tree, each SRAM clock pin that moves ahead of the registers gets a buffer
+# of its own on the earlier net, so that the wire to the macro no longer
+# slows the registers below that net, and the weak stages above the latest
+# registers are sized up (flow/post_cts_150.tcl).
+export POST_CTS_TCL = $(FLOW_DIR)/post_cts_150.tcl
+
+# Power grid
+# Narrower stacks from the rails to the TopMetal1 straps, which leave the
+# vertical tracks under the straps to routing (flow/pdn_150.tcl).
+export PDN_TCL = $(FLOW_DIR)/pdn_150.tcl
 
 # Floorplan
 # The data macros of rows 1 and 2 stand 6.72 um (14 sites) east of the core
@@ -57,5 +67,10 @@ export UPPER_ADJUSTMENT = 0.05
 # At 30 rounds the router of the first layouts still took 3% off the
 # overflow each round when it stopped (876 tracks on the final revision of
 # release 1.0, 514 on the grade's first layout). It gets 100.
+# Metal3 keeps 20% in hand in place of 30% (flow/global_route_150.tcl).
+export PRE_GLOBAL_ROUTE_TCL = $(FLOW_DIR)/global_route_150.tcl
+# Two more incremental passes round the congestion before antenna repair
+# (flow/post_global_route_150.tcl).
+export POST_GLOBAL_ROUTE_TCL = $(FLOW_DIR)/post_global_route_150.tcl
 export GLOBAL_ROUTE_ARGS = -congestion_iterations 100 -congestion_report_iter_step 10 -verbose \
     $(if $(filter 1,$(ALLOW_CONGESTION)),-allow_congestion)
