@@ -12,8 +12,10 @@ ifneq ($(GRADE),)
 SDC = flow/elgafar_cre_150.sdc
 FLOW_CONFIG = $(CURDIR)/flow/config_150.mk
 FLOORPLAN_INPUTS += flow/config_150.mk tools/grade.mk
+FLOORPLAN_INPUTS += flow/pdn_150.tcl
 PLACE_INPUTS += flow/critical_drivers.tcl
-CTS_INPUTS += flow/critical_drivers.tcl
+CTS_INPUTS += flow/critical_drivers.tcl flow/post_cts_150.tcl
+GRT_INPUTS += flow/global_route_150.tcl flow/post_global_route_150.tcl
 PLACE_INPUTS += flow/post_global_place_150.tcl flow/spare_cells/place_islands.tcl \
     flow/spare_cells/plan_islands.py flow/spare_cells/mix.txt
 # laypnr's own settings of the grade
