@@ -12,7 +12,8 @@ include tools/spare.mk
 # Sign-off configuration and source tree of each revision. The final
 # revision is the base with the final drop of eco/ applied, in a copy.
 # The ECO revisions of release 1.1 add eco/REV.patch to their revision's
-# sources (on top of the final drop for the final revision).
+# sources (on top of the final drop for the final revision). The grade
+# revisions add eco/grade-bench.patch to the ECO 1 sources of theirs.
 SIGNOFF_CONFIG_base = signoff/elgafar_cre.toml
 SIGNOFF_CONFIG_final = signoff/elgafar_cre_final.toml
 SIGNOFF_CONFIG_base-eco1 = signoff/elgafar_cre_base_eco1.toml
@@ -27,8 +28,8 @@ REV_PATCHES_base-eco1 = base-eco1
 REV_PATCHES_final-eco1 = final final-eco1
 REV_PATCHES_base-spare = base-eco1
 REV_PATCHES_final-spare = final final-eco1
-REV_PATCHES_base-150 = base-eco1
-REV_PATCHES_final-150 = final final-eco1
+REV_PATCHES_base-150 = base-eco1 grade-bench
+REV_PATCHES_final-150 = final final-eco1 grade-bench
 REV_ROOT = $(if $(filter base,$(REV)),$(CURDIR),$(abspath $(BUILD))/$(REV)/src)
 
 rev-sources:
@@ -37,7 +38,7 @@ rev-sources:
 .PHONY: synth floorplan place equivalence early floorplan-check bench model ci-flow \
     ci function function-final function-eco1 function-spare function-150 unit model-test sim-checks cts grt route eco eco1 spare final gds layout-check \
     picture picture-eco1 picture-spare spare-table floorplan-check-faults signoff signoff-rev rev-sources compare-revisions views views-check \
-    path-classes grade-bench picture-grade
+    path-classes grade-patch-check picture-grade
 
 # Synthesized netlist and its constraints
 synth: $(SYNTH_DIR)/elgafar_cre.v
@@ -267,14 +268,17 @@ path-classes:
 	python3 flow/checks/path_classes.py $(PATH_CLASSES_DIR)/func.tsv $(PATH_CLASSES_DIR)/scan_capture.tsv \
 	    --out $(PATH_CLASSES_DIR)/report.txt
 
-# The cancel run of a grade revision's bench at the exact clk period of
-# 20/3 ns and a precision of 1 fs, where sign-off's run of it cannot pass
-# (tb/pending); it must pass, and fails at sign-off's 6.66667 ns
+# The grade's clk period in the own clock check: 20/3 ns
 GRADE_PERIOD_NS ?= 6.666667
 
-grade-bench: $(REV_SOURCES)
-	@[ -n "$(GRADE)" ] || { echo "grade-bench: $(REV) is not a grade revision"; exit 1; }
-	tests/grade/run.sh $(BUILD)/$(REV)/src $(BUILD)/grade-bench/$(REV) $(GRADE_PERIOD_NS)
+# The grade's bench patch against the ECO 1 bench of the revision: every run
+# at 7.5 ns equal with and without it, and the cancel run at sign-off's
+# period failing without it and passing with it (eco/grade_bench_check.sh)
+GRADE_ECO1_PATCHES = $(filter-out grade-bench,$(REV_PATCHES_$(REV)))
+
+grade-patch-check:
+	@[ -n "$(GRADE)" ] || { echo "grade-patch-check: $(REV) is not a grade revision"; exit 1; }
+	eco/grade_bench_check.sh $(abspath $(BUILD))/grade-patch/$(REV) $(GRADE_ECO1_PATCHES)
 
 # Die, pins and keep-out of every other revision against the base
 REVISION_RESULTS = $(BUILD)/orfs/results/ihp-sg13g2/elgafar_cre
@@ -322,7 +326,7 @@ signoff-rev:
 	signoff run $(SIGNOFF_CONFIG) --out $(BUILD)/signoff/full-$(REV) || status=1; \
 	$(MAKE) layout-check || status=1; \
 	$(MAKE) sim-checks || status=1; \
-	if [ -n "$(GRADE)" ]; then $(MAKE) grade-bench || status=1; fi; \
+	if [ -n "$(GRADE)" ]; then $(MAKE) grade-patch-check || status=1; fi; \
 	if [ $$status -eq 0 ]; then echo "MAKE SIGNOFF PASS ($(REV))"; else echo "MAKE SIGNOFF FAIL ($(REV))"; fi; \
 	exit $$status
 

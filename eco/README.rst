@@ -72,8 +72,9 @@ the functional ECO stage (``flow/functional_eco/README.rst``), and
 
 ``REV=base-150`` and ``REV=final-150`` take the sources of base ECO 1 and
 final ECO 1 (``base-eco1.patch``, and ``final.patch`` with
-``final-eco1.patch``) with no patch of their own: the grade changes no
-RTL, bench or test. They are synthesized, placed and routed anew by the
+``final-eco1.patch``); in release 2.0 with no patch of their own, and from
+release 2.1 with ``grade-bench.patch`` on top (below). The grade changes no
+RTL or test. They are synthesized, placed and routed anew by the
 flow with the grade's constraints and settings (*Elgafar-CRE implementation
 plan*, section 150 MHz grade). ``base-150.json`` and ``final-150.json`` are
 their design descriptions for ``signoff/elgafar_cre_base_150.toml`` and
@@ -81,3 +82,47 @@ their design descriptions for ``signoff/elgafar_cre_base_150.toml`` and
 only in the sources' folder, the ``clk`` period of 6.666667 ns and the
 constraints file.
 
+Grade bench patch (release 2.1)
+-------------------------------
+
+Sign-off runs each bench run with ``+period_ns`` of six significant
+digits, 6.66667 for the grade's 20/3 ns. The ECO 1 bench's cancel sweep
+needs 40 ns (``ring_clk``) to be a whole multiple of the ``clk`` period to
+1e-6, which 6.66667 misses (40 / 6.66667 = 5.999997), and at the bench's
+precision of 1 ps its clock generator rounds each half period, so that even
+the exact period drifts from ``ring_clk`` by 51 ns over the run. The cancel
+run therefore stopped at 150 MHz (release 2.0). ``grade-bench.patch``
+applies after the ECO 1 patches, to the grade revisions' copies only, and
+changes the bench in three places and nowhere else:
+
+.. list-table::
+   :header-rows: 1
+
+   * - file
+     - change
+   * - ``tb/tb_elgafar_cre.sv``
+     - time precision 1 fs; each ``clk`` edge placed from the cycle count, so that rounding never accumulates and ``clk`` holds its phase to ``ring_clk`` over the whole run
+   * - ``tb/tb_elgafar_cre.sv``
+     - the period given is kept, and the period used is that of ``aligned_period``; the bench prints both (``clk period given 6.666670 ns, used 6.666666667 ns``)
+   * - ``tb/eco1_runs.svh``
+     - ``aligned_period``: a period within 10 ppm of 40 ns x k / n (k from 1 to 64, as the alignment's search, n whole) is taken as exactly that fraction; any other period is used as given
+
+No run, expected value, check, tolerance, watchdog, seed or run list
+changes, and the locked bench and the released patches stay as they are.
+At 7.5 ns the period used is the one given (40 x 3 / 16), and a period
+near no such fraction, such as 6.66 ns (1,000 ppm from 20/3), still stops
+with the bench's own message.
+
+``make grade-patch-check REV=base-150`` (or ``REV=final-150``) runs
+``grade_bench_check.sh``, part of ``make signoff`` for each grade. It
+builds the revision's ECO 1 sources with and without the patch and passes
+only when every run of the runs table at 7.5 ns gives the same verdicts and
+``FIGURE`` lines with and without it, when the cancel run at 6.66667 ns
+fails without it, when with it the cancel run passes at 6.66667 and
+6.666667 ns with ``injections_after_cancel`` 0 and the 20/3 ns period
+printed, and when at 6.66 ns it still stops with the bench's message. Run
+025 records the results on both grades, and the check failing on a patch
+without the period rule.
+
+To change the patch, edit a copy of the ECO 1 sources and write it again
+with ``diff -ru``, as for the patches above.
