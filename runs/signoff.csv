@@ -18,24 +18,25 @@ elgafar_cre-base,synth_cells,18845
 elgafar_cre-base,timed_endpoints,29310
 elgafar_cre-base,wire_length_um,2.382e+06
 elgafar_cre-base-150,bench_capture_cycles,261
+elgafar_cre-base-150,bench_injections_after_cancel,0
 elgafar_cre-base-150,bench_late_rollback_lost_samples,0
 elgafar_cre-base-150,bench_log_samples_per_kcycle,274
 elgafar_cre-base-150,bench_replay_gap_cycles,0
 elgafar_cre-base-150,bench_restore_cycles,263
 elgafar_cre-base-150,bench_upset_to_restore_cycles,8
-elgafar_cre-base-150,cell_area_um2,522914
+elgafar_cre-base-150,cell_area_um2,517512
 elgafar_cre-base-150,core_area_um2,2.05352e+06
 elgafar_cre-base-150,die_area_um2,2.11639e+06
 elgafar_cre-base-150,excepted_endpoints,6604
 elgafar_cre-base-150,exceptions,20
-elgafar_cre-base-150,hold_slack_ns,0.054005
+elgafar_cre-base-150,hold_slack_ns,0.064994
 elgafar_cre-base-150,max_delays_ns,6.66667
 elgafar_cre-base-150,period_ns,6.66667
-elgafar_cre-base-150,power_mw,36.656
-elgafar_cre-base-150,setup_slack_ns,0.3668
+elgafar_cre-base-150,power_mw,36.8134
+elgafar_cre-base-150,setup_slack_ns,0.509509
 elgafar_cre-base-150,synth_cells,18867
 elgafar_cre-base-150,timed_endpoints,29334
-elgafar_cre-base-150,wire_length_um,2.39881e+06
+elgafar_cre-base-150,wire_length_um,2.35211e+06
 elgafar_cre-base-eco1,bench_capture_cycles,261
 elgafar_cre-base-eco1,bench_injections_after_cancel,0
 elgafar_cre-base-eco1,bench_late_rollback_lost_samples,0
@@ -96,25 +97,26 @@ elgafar_cre-final,synth_cells,19046
 elgafar_cre-final,timed_endpoints,29736
 elgafar_cre-final,wire_length_um,2.49417e+06
 elgafar_cre-final-150,bench_capture_cycles,261
+elgafar_cre-final-150,bench_injections_after_cancel,0
 elgafar_cre-final-150,bench_late_rollback_lost_samples,0
 elgafar_cre-final-150,bench_log_samples_per_kcycle,260
 elgafar_cre-final-150,bench_replay_gap_cycles,0
 elgafar_cre-final-150,bench_restore_cycles,263
 elgafar_cre-final-150,bench_upset_to_restore_cycles,8
 elgafar_cre-final-150,bench_verify_cycles,264
-elgafar_cre-final-150,cell_area_um2,528883
+elgafar_cre-final-150,cell_area_um2,525583
 elgafar_cre-final-150,core_area_um2,2.05352e+06
 elgafar_cre-final-150,die_area_um2,2.11639e+06
 elgafar_cre-final-150,excepted_endpoints,6804
 elgafar_cre-final-150,exceptions,20
-elgafar_cre-final-150,hold_slack_ns,0.078978
+elgafar_cre-final-150,hold_slack_ns,0.063622
 elgafar_cre-final-150,max_delays_ns,6.66667
 elgafar_cre-final-150,period_ns,6.66667
-elgafar_cre-final-150,power_mw,49.5853
-elgafar_cre-final-150,setup_slack_ns,0.286715
+elgafar_cre-final-150,power_mw,48.8623
+elgafar_cre-final-150,setup_slack_ns,0.292691
 elgafar_cre-final-150,synth_cells,19099
 elgafar_cre-final-150,timed_endpoints,29760
-elgafar_cre-final-150,wire_length_um,2.50772e+06
+elgafar_cre-final-150,wire_length_um,2.43152e+06
 elgafar_cre-final-eco1,bench_capture_cycles,261
 elgafar_cre-final-eco1,bench_injections_after_cancel,0
 elgafar_cre-final-eco1,bench_late_rollback_lost_samples,0
