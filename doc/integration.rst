@@ -677,3 +677,64 @@ holds each LEF to the pin table above.
    * - view check, largest difference over 944 port checks
      - 7.0 ps slow, 4.5 ps fast
      - 7.1 ps slow, 3.7 ps fast
+
+Release 2.1
+~~~~~~~~~~~
+
+Release 2.1 signs off the 150 MHz grade. Its layouts are new: the grid's
+stacks from the rails to the TopMetal1 straps are narrower, each SRAM clock
+pin that leads the registers has a buffer of its own, and the clock tree's
+weak stages above the latest registers are sized up (*Elgafar-CRE
+implementation plan*, section 150 MHz grade). RTL, function, ``ID``,
+registers and cycle counts are those of release 2.0, and of base ECO 1 and
+final ECO 1.
+
+What changes for you: the netlists, GDS, parasitics and Liberty views
+(``make views REV=base-150`` or ``final-150``), the clock insertion delays
+and the power below. Rerun LVS, antenna and timing on the new views and
+balance your tree to the new insertion delays: the mean ``clk`` arrival at
+the port registers moved by +0.142 ns (base) and -0.119 ns (final) at slow
+against release 2.0. The supply pins, straps and their pitch are as
+before; the drop inside the block rose from 0.121% to 0.167% (base) and
+from 0.111% to 0.205% (final) with ideal supplies at the pins.
+
+What does not change: the outline, every pin and its order, the keep-out,
+the supply pins on TopMetal1, the port budgets in ns, ``ring_clk`` and the
+scan shift rate (``make compare-revisions``).
+
+.. list-table::
+   :header-rows: 1
+
+   * - figure, run 025 (layouts of 025c)
+     - base 150
+     - final 150
+   * - setup slack inside the block, slow, at 6.667 ns
+     - +0.510 ns (2.0: +0.367)
+     - +0.293 ns (2.0: +0.287)
+   * - hold slack inside the block, fast
+     - +0.065 ns (2.0: +0.054)
+     - +0.064 ns (2.0: +0.079)
+   * - ``clk`` insertion, mean of the port registers, slow / typical / fast
+     - 2.355 / 1.460 / 0.963 ns
+     - 2.178 / 1.355 / 0.898 ns
+   * - ``clk`` port registers, largest distance from the mean, slow
+     - 0.106 ns
+     - 0.114 ns
+   * - ``clk`` registers, earliest to latest, slow (own clock check)
+     - 2.264 to 2.488 ns (2.0: 2.079 to 2.367)
+     - 2.066 to 2.273 ns (2.0: 2.217 to 2.657)
+   * - ``ring_clk`` insertion, mean of the port registers, slow / typical / fast
+     - 1.690 / 1.060 / 0.717 ns
+     - 1.759 / 1.095 / 0.729 ns
+   * - power at 150 MHz, workload run; leakage
+     - 36.8 mW; 30 uW
+     - 48.9 mW; 30 uW
+   * - static IR drop, ideal supplies at the pins
+     - 0.167% (2.0 mV)
+     - 0.205% (2.5 mV)
+   * - islands, spare cells
+     - 76, 1,140
+     - 81, 1,215
+   * - view check, largest difference over 944 port checks
+     - 6.7 ps slow, 3.8 ps fast
+     - 9.0 ps slow, 5.3 ps fast

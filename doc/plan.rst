@@ -566,10 +566,11 @@ narrow place), 34 um wide, fixed, at the cheapest spot near its centre, so
 its cells lie within 18.3 um of it; ``dont_touch`` keeps repair, the clock
 tree and hold repair off the spares and their tie nets, and the flip-flops
 stay off the chains, which are stitched before. Decap comes after, before
-detailed routing. The grade has 82 islands (base, 1,230 cells) and 83
-(final, 1,245), more than 1.2's 74 and 79 since the row points count too;
-the decap is 990 pF (base) and 961 pF (final), against 1,123 and 1,106 pF
-on the grade's first layouts without spares (run 023a). The floorplan check holds the
+detailed routing. The islands follow each new placement: release 2.0 had
+89 (base, 1,335 cells) and 81 (final, 1,215), release 2.1 has 76 (1,140)
+and 81 (1,215), against 1.2's 74 and 79; the decap is 998 pF (base) and
+974 pF (final) in release 2.1, against 1,123 and 1,106 pF on the grade's
+first layouts without spares (run 023a). The floorplan check holds the
 grade to the 40 um (``SPARE_SPREAD_UM``) and was seen to fail with one
 island cell moved 60 um away (``make floorplan-check-faults
 REV=final-150``).
@@ -577,7 +578,8 @@ REV=final-150``).
 150 MHz grade
 -------------
 
-Release 2.0 is a faster grade of both revisions for the same chip slot:
+Release 2.0 is a faster grade of both revisions for the same chip slot
+(signed off in release 2.1):
 base 150 and final 150 carry the RTL of base ECO 1 and final ECO 1
 unchanged and are synthesized, placed and routed anew for ``clk`` at
 150 MHz, in the outline, pins, pin order and keep-out of release 1.2. Their
@@ -627,22 +629,51 @@ paths of its own choosing (0.83 to 0.89 ns between the earliest and the
 latest register of ``clk``), so its skew is bounded to 0.15 ns. The SRAM
 clocks move ahead of the register leaves after the tree, as at 133 MHz, for
 the read paths; hold repair and sign-off check hold at the macro inputs.
+From release 2.1 the grade's clock tree script (``flow/post_cts_150.tcl``)
+changes two things after the tree, both found in the leaves of release 2.0
+(``flow/checks/clock_leaves.tcl``, run 025). Each moved SRAM clock pin gets
+a ``sg13g2_buf_4`` of its own beside the driver of the earlier net it taps,
+and no net driven by a ``buf_1`` or ``buf_2`` is tapped: in 2.0 the moved
+pins hung straight on tree nets, with the wire across to the macro, and the
+logger and port registers below those nets, beside the log macros, became
+the latest leaves of final 150 (0.441 ns of register skew at slow). Then
+each stage of drive 1 or 2 above the latest register leaf is tried one size
+up, and the change that narrows the registers' spread the most is kept,
+until the spread by the placement estimate is 0.1 ns: the tree builder pads
+early branches with chains of ``buf_1`` and ``inv_1``, whose delay grows
+most once routed (base 150 in run 025a: 0.165 ns estimated, 0.349 ns
+routed).
+
+Grid. The stacked vias from the rails to the TopMetal1 straps take two
+cuts a layer from release 2.1 (``flow/pdn_150.tcl``), in place of the ten
+that filled the strap's 4 um: the full stacks left no vertical track of
+Metal2 or Metal4 under a strap, and the gcell columns under the straps kept
+a third of their neighbours' capacity (10 tracks against 29). Each stack
+carries a few tens of microamperes. Straps, pitch, pins and TopMetal1 stay
+as they were, and TopMetal2 stays free.
 
 Global route. Row 3 is the one passage between the south band (index,
 south check macros, ring pins) and the lanes: its channel of 149 um and the
 two die margins carried most of the overflow. The router gets 100 rounds in
 place of 30 (it was still gaining when it stopped), Metal2 keeps 20% of its
 capacity for pin access in place of 30%, and Metal4 and Metal5, which reach
-no pin, 5% in place of 10%. What is left lies at the mouth of row 3's
-channel in band 0, where the TopMetal1 straps' stacked vias to the rails
-take most of the vertical tracks of their gcell columns (run 023): 85
-tracks (base) and 87 (final) above the adjusted capacity, with free tracks
-on every such edge, and detailed routing ends clean. That is short of the
-aim of no overflow before detailed routing, and stays open.
+no pin, 5% in place of 10%. With the full stacks of release 2.0, 85 tracks
+(base) and 87 (final) stayed above the adjusted capacity at the mouth of row
+3's channel. From release 2.1 the narrower stacks took that to 36 and 10
+(run 025a), Metal3 keeping 20% in place of 30%
+(``flow/global_route_150.tcl``) to 2 and 3 (run 025b), and two more
+incremental passes round the congestion before antenna repair
+(``flow/post_global_route_150.tcl``) take off a further part of what repair
+leaves. The aim of no overflow before detailed routing is still not met on
+the signed-off layouts (figures in the README's targets of the grade and in
+``tb/pending``): what is left lies in gcells that macros cover in part, and
+detailed routing ends clean.
 
-Result (run 023m). Setup +0.367 ns (base) and +0.287 ns (final) at slow
-with 5% OCV, hold +0.054 and +0.079 ns at fast, no failing endpoint; the
-largest slew on the 100 worst paths fell from 1.605 and 2.016 ns to 0.583
-and 0.615 ns. The final grade's register skew of ``clk`` at slow is
-0.441 ns, over the own clock check's 0.3 ns; sign-off's check of the port
-registers passes.
+Result. Release 2.0 (run 023m): setup +0.367 ns (base) and +0.287 ns
+(final) at slow with 5% OCV, hold +0.054 and +0.079 ns at fast, no failing
+endpoint; the largest slew on the 100 worst paths fell from 1.605 and
+2.016 ns to 0.583 and 0.615 ns; the final grade's register skew of ``clk``
+at slow was 0.441 ns, over the own clock check's 0.3 ns. Release 2.1 (run
+025): setup +0.510 and +0.293 ns, hold +0.065 and +0.064 ns, register
+skew 0.224 and 0.207 ns, 5 and 27 tracks of overflow before detailed
+routing, static drop 0.167% and 0.205%, SIGNOFF PASS on both.

@@ -82,3 +82,10 @@ run,commit,stage,wns_ns,tns_ns,hold_ns,overflow,drc,area_um2,utilization_pct,cel
 023m-grade-signed,fd1f97e,route,0.287,0.00,0.079,87,0,528883,49.4,29649,"final 150: sign-off +0.287 ns, hold +0.079, IR 0.111%, 49.6 mW, 81 islands (1215 spares); own clock check register skew 0.441 ns over its 0.3 ns; overflow 87 within the raw tracks"
 024-release-2.0,6a66896,signoff,0.367,0.00,0.054,85,0,522914,48.7,28926,"base 150 from a clean checkout: SIGNOFF OPEN on the cancel run only, own checks and grade bench pass; all six released configurations SIGNOFF PASS and MAKE SIGNOFF PASS; --release FAIL on the open items"
 024-release-2.0,6a66896,signoff,0.287,0.00,0.079,87,0,528883,49.4,29649,"final 150 from the same checkout: SIGNOFF OPEN on the cancel run only; own clock check fails (register skew 0.441 ns, limit 0.3), so make signoff fails here"
+025a-grade-grid-stacks,5d8f655,route,0.14,,,36,0,,,,"base 150: grid stacks of two cuts a layer, SRAM clock pins behind their own buf_8; overflow before detailed routing 78 -> 36 (first route 85 -> 7); routed clk register skew 0.348 ns (a buf_1 and inv_1 chain to the status counters); routed to measure the skew, not signed off"
+025a-grade-grid-stacks,5d8f655,route,0.29,,,10,0,,,,"final 150: the same; overflow 80 -> 10 (first route 87 -> 7); routed clk register skew 0.441 -> 0.228 ns; not signed off"
+025b-grade-metal3,5d8f655,route,0.13,,,2,0,,,,"base 150: Metal3 keeps 20% in place of 30%, stage sizing at a goal of 0.2 ns (met by the estimate, nothing sized); overflow 2; routed skew 0.349 ns; not signed off"
+025b-grade-metal3,5d8f655,route,0.14,,,3,0,,,,"final 150: the same; overflow 3, the best of the three attempts; routed skew 0.234 ns; not signed off"
+025c-grade-signed,5d8f655,signoff,0.510,0.00,0.065,5,0,517512,48.5,28916,"base 150: SRAM buffers buf_4 off weak drivers, stage sizing at 0.1 ns, two more incremental route passes; overflow 5 (first route 1); own clock check skew 0.224 ns; IR 0.167%, 36.8 mW; SIGNOFF PASS with --record"
+025c-grade-signed,5d8f655,signoff,0.293,0.00,0.064,27,0,525583,49.1,29136,"final 150: the same flow; overflow 27 (first route 24); own clock check skew 0.207 ns; IR 0.205%, 48.9 mW; SIGNOFF FAIL on mutants: with the machine busy the proof of mutant 18 gave no answer (83.3%, bar 85%)"
+025d-grade-signed,58368d4,signoff,0.293,0.00,0.064,27,0,525583,49.1,29136,"final 150, the layout of 025c signed off again with the machine less busy: mutant 18 proved equivalent (86.7%), SIGNOFF PASS with --record"
