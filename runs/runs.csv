@@ -89,3 +89,5 @@ run,commit,stage,wns_ns,tns_ns,hold_ns,overflow,drc,area_um2,utilization_pct,cel
 025c-grade-signed,5d8f655,signoff,0.510,0.00,0.065,5,0,517512,48.5,28916,"base 150: SRAM buffers buf_4 off weak drivers, stage sizing at 0.1 ns, two more incremental route passes; overflow 5 (first route 1); own clock check skew 0.224 ns; IR 0.167%, 36.8 mW; SIGNOFF PASS with --record"
 025c-grade-signed,5d8f655,signoff,0.293,0.00,0.064,27,0,525583,49.1,29136,"final 150: the same flow; overflow 27 (first route 24); own clock check skew 0.207 ns; IR 0.205%, 48.9 mW; SIGNOFF FAIL on mutants: with the machine busy the proof of mutant 18 gave no answer (83.3%, bar 85%)"
 025d-grade-signed,58368d4,signoff,0.293,0.00,0.064,27,0,525583,49.1,29136,"final 150, the layout of 025c signed off again with the machine less busy: mutant 18 proved equivalent (86.7%), SIGNOFF PASS with --record"
+026-release-2.1-clean,58368d4,signoff,0.510,0.00,0.065,5,0,517512,48.5,28916,"base 150 from a clean checkout, DEF equal to 025c: SIGNOFF PASS, record 22 of 22"
+026-release-2.1-clean,58368d4,signoff,0.293,0.00,0.064,27,0,525583,49.1,29136,"final 150 from the same checkout, DEF equal to 025c: SIGNOFF PASS, record 23 of 23; make signoff over all eight: MAKE SIGNOFF FAIL, final ECO 1 and final spare failing only their mutant check (mutant 18's proof undecided with two sign-offs sharing the machine)"
