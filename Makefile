@@ -298,19 +298,38 @@ compare-revisions:
 # base. The 1.0 revisions are built first, since the ECO revisions start
 # from their routed databases. Outside CI. Each part runs even when an
 # earlier one fails.
-# SIGNOFF_JOBS revisions are signed off side by side, each with its own log
-# in the build folder, printed when all have finished.
+# With SIGNOFF_JOBS=1 the revisions are signed off one after another. With
+# SIGNOFF_JOBS=2 they go in two lanes side by side: the final revisions in
+# one, the base revisions in the other at the lowest priority
+# (SIGNOFF_NICE), so that when both lanes want the cores the final
+# revisions' sign-off gets them first. Sign-off gives each mutant's
+# equivalence proof a time budget of its own, and in run 026 one proof of the
+# final revisions gave no answer while two sign-offs shared the machine at
+# the same priority. Each revision keeps its own log in the build folder,
+# printed when all have finished.
 REVISIONS = base final base-eco1 final-eco1 base-spare final-spare base-150 final-150
+FINAL_LANE = $(filter final%,$(REVISIONS))
+BASE_LANE = $(filter-out $(FINAL_LANE),$(REVISIONS))
 SIGNOFF_JOBS ?= 1
+SIGNOFF_NICE ?= 19
+SIGNOFF_ONE = $(MAKE) --no-print-directory signoff-rev REV=$$rev > $(BUILD)/make-signoff-$$rev.log 2>&1; \
+    echo $$? > $(BUILD)/make-signoff-$$rev.status
 
 signoff:
 	@status=0; \
+	case "$(SIGNOFF_JOBS)" in 1|2) ;; *) echo "signoff: SIGNOFF_JOBS is 1 or 2"; exit 1 ;; esac; \
 	for rev in $(REVISIONS); do \
 	    case $$rev in *-eco1) target=eco1 ;; *-spare) target=spare ;; *) target=gds ;; esac; \
 	    $(MAKE) --no-print-directory $$target REV=$$rev || status=1; \
 	done; \
-	printf '%s\n' $(REVISIONS) | xargs -P $(SIGNOFF_JOBS) -I @rev@ sh -c \
-	    '$(MAKE) --no-print-directory signoff-rev REV=@rev@ > $(BUILD)/make-signoff-@rev@.log 2>&1; echo $$? > $(BUILD)/make-signoff-@rev@.status'; \
+	rm -f $(foreach rev,$(REVISIONS),$(BUILD)/make-signoff-$(rev).status); \
+	if [ "$(SIGNOFF_JOBS)" = 1 ]; then \
+	    for rev in $(REVISIONS); do $(SIGNOFF_ONE); done; \
+	else \
+	    ( for rev in $(FINAL_LANE); do $(SIGNOFF_ONE); done ) & \
+	    ( for rev in $(BASE_LANE); do nice -n $(SIGNOFF_NICE) $(SIGNOFF_ONE); done ) & \
+	    wait; \
+	fi; \
 	for rev in $(REVISIONS); do \
 	    cat $(BUILD)/make-signoff-$$rev.log; \
 	    [ "$$(cat $(BUILD)/make-signoff-$$rev.status 2>/dev/null)" = 0 ] || status=1; \
