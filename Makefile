@@ -36,8 +36,8 @@ rev-sources:
 	eco/apply.sh $(BUILD)/$(REV)/src $(REV_PATCHES_$(REV))
 
 .PHONY: synth floorplan place equivalence early floorplan-check bench model ci-flow \
-    ci function function-final function-eco1 function-spare function-150 unit model-test sim-checks cts grt route eco eco1 spare final gds layout-check \
-    picture picture-eco1 picture-spare spare-table floorplan-check-faults signoff signoff-rev rev-sources compare-revisions views views-check \
+    ci function function-eco1 function-spare function-150 unit model-test sim-checks cts grt route eco eco1 spare final gds layout-check \
+    picture picture-eco1 picture-spare spare-table floorplan-check-faults signoff signoff-rev signoff-verdict own-checks rev-sources compare-revisions views views-check \
     path-classes grade-patch-check picture-grade
 
 # Synthesized netlist and its constraints
@@ -134,17 +134,18 @@ model-test:
 function:
 	signoff run signoff/elgafar_cre.toml --only lock,design,bench,coverage,mutants --out $(BUILD)/signoff/ci-function
 
-# Lock, design description and testbench runs of the final revision
-function-final:
-	$(MAKE) rev-sources REV=final
-	signoff run signoff/elgafar_cre_final.toml --only lock,design,bench --out $(BUILD)/signoff/ci-function-final
+# Lock, design description and testbench runs of one derived revision, on
+# its sources (written again only where their content changes)
+FUNCTION_REVISIONS = final base-eco1 final-eco1 base-150 final-150
+.PHONY: $(addprefix function-,$(FUNCTION_REVISIONS))
+$(addprefix function-,$(FUNCTION_REVISIONS)):
+	$(MAKE) --no-print-directory rev-sources REV=$(@:function-%=%)
+	signoff run signoff/elgafar_cre_$(subst -,_,$(@:function-%=%)).toml --only lock,design,bench \
+	    --out $(BUILD)/signoff/ci-$@
 
-# Lock, design description and testbench runs of the ECO 1 revisions
-function-eco1:
-	$(MAKE) rev-sources REV=base-eco1
-	signoff run signoff/elgafar_cre_base_eco1.toml --only lock,design,bench --out $(BUILD)/signoff/ci-function-base-eco1
-	$(MAKE) rev-sources REV=final-eco1
-	signoff run signoff/elgafar_cre_final_eco1.toml --only lock,design,bench --out $(BUILD)/signoff/ci-function-final-eco1
+# The ECO 1 revisions, and the 150 MHz grade
+function-eco1: function-base-eco1 function-final-eco1
+function-150: function-base-150 function-final-150
 
 # Lock of the spare configurations, whose RTL and bench are those of the
 # ECO 1 revisions
@@ -152,24 +153,21 @@ function-spare:
 	signoff run signoff/elgafar_cre_base_spare.toml --only lock --out $(BUILD)/signoff/ci-function-base-spare
 	signoff run signoff/elgafar_cre_final_spare.toml --only lock --out $(BUILD)/signoff/ci-function-final-spare
 
-# Lock, design description and testbench runs of the 150 MHz grade
-function-150:
-	$(MAKE) rev-sources REV=base-150
-	signoff run signoff/elgafar_cre_base_150.toml --only lock,design,bench --out $(BUILD)/signoff/ci-function-base-150
-	$(MAKE) rev-sources REV=final-150
-	signoff run signoff/elgafar_cre_final_150.toml --only lock,design,bench --out $(BUILD)/signoff/ci-function-final-150
+# The flow through placement of one revision, with make's own job count
+ci-flow-%:
+	$(MAKE) -j1 ci-flow REV=$*
 
-# Everything CI runs
+# Everything CI runs. The derived revisions' sources are written first;
+# then the checks, which share no file, run CI_JOBS at a time, the longest
+# first, and each prints its output whole when it ends. Most of them wait
+# on one compiler or simulator process, so one at a time left the machine
+# idle (1,700 s alone, of which 1,650 s in these checks).
+CI_JOBS ?= 5
+CI_CHECKS = function-final-150 function-final function-final-eco1 ci-flow-final-150 ci-flow-base \
+    function function-base-150 function-base-eco1 unit function-spare model-test
 ci:
-	$(MAKE) model-test
-	$(MAKE) unit
-	$(MAKE) function
-	$(MAKE) function-final
-	$(MAKE) function-eco1
-	$(MAKE) function-spare
-	$(MAKE) function-150
-	$(MAKE) ci-flow REV=final-150
-	$(MAKE) ci-flow REV=base
+	for rev in $(FUNCTION_REVISIONS); do $(MAKE) --no-print-directory rev-sources REV=$$rev || exit 1; done
+	$(MAKE) -j$(CI_JOBS) --output-sync=recurse $(CI_CHECKS)
 
 # Layout of the revision: the flow's GDS, or the ECO's for an ECO revision
 LAYOUT_DONE = $(if $(ECO1_PARENT),$(ECO1_DONE),$(if $(SPARE_PARENT),$(SPARE_DONE),$(FINAL_GDS)))
@@ -298,54 +296,73 @@ compare-revisions:
 # base. The 1.0 revisions are built first, since the ECO revisions start
 # from their routed databases. Outside CI. Each part runs even when an
 # earlier one fails.
-# With SIGNOFF_JOBS=1 the revisions are signed off one after another. With
-# SIGNOFF_JOBS=2 they go in two lanes side by side: the final revisions in
-# one, the base revisions in the other at the lowest priority
-# (SIGNOFF_NICE), so that when both lanes want the cores the final
-# revisions' sign-off gets them first. Sign-off gives each mutant's
-# equivalence proof a time budget of its own, and in run 026 one proof of the
-# final revisions gave no answer while two sign-offs shared the machine at
-# the same priority. Each revision keeps its own log in the build folder,
+# Sign-off gives each mutant's equivalence proof a time budget of its own,
+# and the final revisions' mutant bar rests on one proof (mutant 18): in
+# runs 026 and 027 it gave no answer while another sign-off shared the
+# machine, at the same priority and at the lowest. So the revisions in
+# SIGNOFF_ALONE (the final revisions) are signed off first, one at a time
+# with nothing beside them; then the others, SIGNOFF_JOBS at a time, while
+# the own checks of the first ones run at the lowest priority
+# (SIGNOFF_NICE). Each revision keeps its own log in the build folder,
 # printed when all have finished.
 REVISIONS = base final base-eco1 final-eco1 base-spare final-spare base-150 final-150
-FINAL_LANE = $(filter final%,$(REVISIONS))
-BASE_LANE = $(filter-out $(FINAL_LANE),$(REVISIONS))
-SIGNOFF_JOBS ?= 1
+SIGNOFF_ALONE ?= $(filter final%,$(REVISIONS))
+SIGNOFF_SHARED = $(filter-out $(SIGNOFF_ALONE),$(REVISIONS))
+SIGNOFF_JOBS ?= 2
 SIGNOFF_NICE ?= 19
-SIGNOFF_ONE = $(MAKE) --no-print-directory signoff-rev REV=$$rev > $(BUILD)/make-signoff-$$rev.log 2>&1; \
-    echo $$? > $(BUILD)/make-signoff-$$rev.status
+SIGNOFF_LOG = $(BUILD)/make-signoff
 
 signoff:
 	@status=0; \
-	case "$(SIGNOFF_JOBS)" in 1|2) ;; *) echo "signoff: SIGNOFF_JOBS is 1 or 2"; exit 1 ;; esac; \
 	for rev in $(REVISIONS); do \
 	    case $$rev in *-eco1) target=eco1 ;; *-spare) target=spare ;; *) target=gds ;; esac; \
 	    $(MAKE) --no-print-directory $$target REV=$$rev || status=1; \
 	done; \
-	rm -f $(foreach rev,$(REVISIONS),$(BUILD)/make-signoff-$(rev).status); \
-	if [ "$(SIGNOFF_JOBS)" = 1 ]; then \
-	    for rev in $(REVISIONS); do $(SIGNOFF_ONE); done; \
-	else \
-	    ( for rev in $(FINAL_LANE); do $(SIGNOFF_ONE); done ) & \
-	    ( for rev in $(BASE_LANE); do nice -n $(SIGNOFF_NICE) $(SIGNOFF_ONE); done ) & \
-	    wait; \
-	fi; \
+	rm -f $(SIGNOFF_LOG)-*.status $(SIGNOFF_LOG)-*.verdict $(SIGNOFF_LOG)-*.own; \
+	for rev in $(SIGNOFF_ALONE); do \
+	    $(MAKE) --no-print-directory signoff-verdict REV=$$rev > $(SIGNOFF_LOG)-$$rev.log 2>&1; \
+	    echo $$? > $(SIGNOFF_LOG)-$$rev.verdict; \
+	done; \
+	printf '%s\n' $(SIGNOFF_ALONE) | xargs -r -P 4 -I @rev@ sh -c \
+	    'nice -n $(SIGNOFF_NICE) $(MAKE) --no-print-directory own-checks REV=@rev@ >> $(SIGNOFF_LOG)-@rev@.log 2>&1; echo $$? > $(SIGNOFF_LOG)-@rev@.own' & \
+	printf '%s\n' $(SIGNOFF_SHARED) | xargs -r -P $(SIGNOFF_JOBS) -I @rev@ sh -c \
+	    '$(MAKE) --no-print-directory signoff-rev REV=@rev@ > $(SIGNOFF_LOG)-@rev@.log 2>&1; echo $$? > $(SIGNOFF_LOG)-@rev@.status'; \
+	wait; \
+	for rev in $(SIGNOFF_ALONE); do \
+	    if [ "$$(cat $(SIGNOFF_LOG)-$$rev.verdict 2>/dev/null)" = 0 ] && [ "$$(cat $(SIGNOFF_LOG)-$$rev.own 2>/dev/null)" = 0 ]; then \
+	        echo "MAKE SIGNOFF PASS ($$rev)" >> $(SIGNOFF_LOG)-$$rev.log; echo 0 > $(SIGNOFF_LOG)-$$rev.status; \
+	    else echo "MAKE SIGNOFF FAIL ($$rev)" >> $(SIGNOFF_LOG)-$$rev.log; echo 1 > $(SIGNOFF_LOG)-$$rev.status; fi; \
+	done; \
 	for rev in $(REVISIONS); do \
-	    cat $(BUILD)/make-signoff-$$rev.log; \
-	    [ "$$(cat $(BUILD)/make-signoff-$$rev.status 2>/dev/null)" = 0 ] || status=1; \
+	    cat $(SIGNOFF_LOG)-$$rev.log; \
+	    [ "$$(cat $(SIGNOFF_LOG)-$$rev.status 2>/dev/null)" = 0 ] || status=1; \
 	done; \
 	$(MAKE) --no-print-directory compare-revisions || status=1; \
 	if [ $$status -eq 0 ]; then echo "MAKE SIGNOFF PASS ($(REVISIONS))"; else echo "MAKE SIGNOFF FAIL"; fi; \
 	exit $$status
 
-# One revision: GDS, sign-off, own checks
-signoff-rev:
+# One revision: GDS and sign-off
+signoff-verdict:
 	@status=0; \
 	$(MAKE) $(LAYOUT_TARGET) || status=1; \
 	signoff run $(SIGNOFF_CONFIG) --out $(BUILD)/signoff/full-$(REV) || status=1; \
+	exit $$status
+
+# One revision's own checks: layout, simulation and, on a grade, the bench
+# patch
+own-checks:
+	@status=0; \
 	$(MAKE) layout-check || status=1; \
 	$(MAKE) sim-checks || status=1; \
 	if [ -n "$(GRADE)" ]; then $(MAKE) grade-patch-check || status=1; fi; \
+	if [ $$status -eq 0 ]; then echo "OWN CHECKS PASS ($(REV))"; else echo "OWN CHECKS FAIL ($(REV))"; fi; \
+	exit $$status
+
+# One revision: GDS, sign-off, own checks
+signoff-rev:
+	@status=0; \
+	$(MAKE) signoff-verdict || status=1; \
+	$(MAKE) own-checks || status=1; \
 	if [ $$status -eq 0 ]; then echo "MAKE SIGNOFF PASS ($(REV))"; else echo "MAKE SIGNOFF FAIL ($(REV))"; fi; \
 	exit $$status
 

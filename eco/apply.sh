@@ -32,6 +32,7 @@ done
 mkdir -p "$out"
 rsync -rc --delete "$scratch"/rtl "$scratch"/tb "$scratch"/tests "$out"/
 
-# The copy's test scripts run the simulator through tools/
-ln -sfn "$PWD/tools" "$out/tools"
+# The copy's test scripts run the simulator through tools/ (the link is
+# left alone when it is right, since checks may read the copy meanwhile)
+[ "$(readlink "$out/tools" 2>/dev/null)" = "$PWD/tools" ] || ln -sfn "$PWD/tools" "$out/tools"
 echo "eco: $* applied in $out"
