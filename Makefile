@@ -160,8 +160,8 @@ ci-flow-%:
 # Everything CI runs. The derived revisions' sources are written first;
 # then the checks, which share no file, run CI_JOBS at a time, the longest
 # first, and each prints its output whole when it ends. Most of them wait
-# on one compiler or simulator process, so one at a time left the machine
-# idle (1,700 s alone, of which 1,650 s in these checks).
+# on one compiler or simulator process: one at a time took 1,684 s and
+# five at a time 500 s (run 027).
 CI_JOBS ?= 5
 CI_CHECKS = function-final-150 function-final function-final-eco1 ci-flow-final-150 ci-flow-base \
     function function-base-150 function-base-eco1 unit function-spare model-test
@@ -298,7 +298,7 @@ compare-revisions:
 # earlier one fails.
 # Sign-off gives each mutant's equivalence proof a time budget of its own,
 # and the final revisions' mutant bar rests on one proof (mutant 18): in
-# runs 026 and 027 it gave no answer while another sign-off shared the
+# runs 026 and 027a it gave no answer while another sign-off shared the
 # machine, at the same priority and at the lowest. So the revisions in
 # SIGNOFF_ALONE (the final revisions) are signed off first, one at a time
 # with nothing beside them; then the others, SIGNOFF_JOBS at a time, while

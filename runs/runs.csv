@@ -91,3 +91,5 @@ run,commit,stage,wns_ns,tns_ns,hold_ns,overflow,drc,area_um2,utilization_pct,cel
 025d-grade-signed,58368d4,signoff,0.293,0.00,0.064,27,0,525583,49.1,29136,"final 150, the layout of 025c signed off again with the machine less busy: mutant 18 proved equivalent (86.7%), SIGNOFF PASS with --record"
 026-release-2.1-clean,58368d4,signoff,0.510,0.00,0.065,5,0,517512,48.5,28916,"base 150 from a clean checkout, DEF equal to 025c: SIGNOFF PASS, record 22 of 22"
 026-release-2.1-clean,58368d4,signoff,0.293,0.00,0.064,27,0,525583,49.1,29136,"final 150 from the same checkout, DEF equal to 025c: SIGNOFF PASS, record 23 of 23; make signoff over all eight: MAKE SIGNOFF FAIL, final ECO 1 and final spare failing only their mutant check (mutant 18's proof undecided with two sign-offs sharing the machine)"
+027a-make-signoff-lanes,4e2e25c,signoff,,,,,,,,,"make signoff over all eight from a clean checkout, final revisions in one lane and base revisions niced in another: final 1.0's mutant check failed (mutant 18's proof undecided, 83.3%); stopped before any verdict"
+027b-make-signoff,68a8b3b,signoff,0.293,0.00,0.064,27,0,525583,49.1,29136,"make signoff over all eight from the same clean checkout, final revisions signed off alone, base revisions two at a time: MAKE SIGNOFF PASS, every record check passing (figures: final 150; base 150 +0.510/+0.065, 1.0 to 1.2 as recorded)"
