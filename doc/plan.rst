@@ -665,9 +665,9 @@ no pin, 5% in place of 10%. With the full stacks of release 2.0, 85 tracks
 incremental passes round the congestion before antenna repair
 (``flow/post_global_route_150.tcl``) take off a further part of what repair
 leaves. The aim of no overflow before detailed routing is still not met on
-the signed-off layouts (figures in the README's targets of the grade and in
-``tb/pending``): what is left lies in gcells that macros cover in part, and
-detailed routing ends clean.
+the signed-off layouts (figures in *Elgafar-CRE releases*, section Targets
+of the grade, and in ``tb/pending``): what is left lies in gcells that
+macros cover in part, and detailed routing ends clean.
 
 Result. Release 2.0 (run 023m): setup +0.367 ns (base) and +0.287 ns
 (final) at slow with 5% OCV, hold +0.054 and +0.079 ns at fast, no failing

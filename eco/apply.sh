@@ -1,10 +1,5 @@
 #!/bin/sh
-# A revision's sources: patches applied in turn to a copy of the base sources
-#
-# Usage: eco/apply.sh OUT_DIR PATCH...
-# Copies rtl/, tb/ and tests/ into a scratch folder, applies eco/PATCH.patch
-# for each PATCH in the order given, and brings OUT_DIR up to date file by
-# file, so that a file whose content did not change keeps its date.
+# Sources of a patched revision
 set -eu
 
 out=$1
@@ -17,7 +12,7 @@ trap 'rm -rf "$scratch"' EXIT
 # Copy the base sources
 cp -r rtl tb tests "$scratch"/
 
-# Apply the patches
+# Apply the patches in the order given
 for name in "$@"; do
     patch_file=eco/$name.patch
     [ -f "$patch_file" ] || { echo "eco: no $patch_file" >&2; exit 1; }
@@ -28,7 +23,8 @@ for name in "$@"; do
     fi
 done
 
-# Update the copy
+# Update the copy file by file
+# Contents are compared, so a file whose content did not change keeps its date.
 mkdir -p "$out"
 rsync -rc --delete "$scratch"/rtl "$scratch"/tb "$scratch"/tests "$out"/
 

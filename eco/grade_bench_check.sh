@@ -1,21 +1,5 @@
 #!/usr/bin/env bash
-# The grade's bench patch against the ECO 1 bench it applies to
-#
-#   eco/grade_bench_check.sh OUT PATCH...
-#
-# PATCH... are the ECO 1 patches of one revision (base-eco1, or final and
-# final-eco1). The script builds that revision's sources twice in OUT, as
-# they are and with eco/$GRADE_PATCH.patch (default grade-bench) on top, and
-# passes only when:
-#   1. every run of the runs table at 7.5 ns (tb/run.sh) gives the same
-#      verdicts and FIGURE lines with and without the patch;
-#   2. the cancel run at sign-off's +period_ns=6.66667 fails without the
-#      patch;
-#   3. with the patch, the cancel run passes at 6.66667 and at 6.666667 ns
-#      with FIGURE injections_after_cancel 0, and the bench prints the
-#      period it was given and the period it used (20/3 ns);
-#   4. with the patch, a period that is near no fraction 40 ns x k / n,
-#      6.66 ns, still stops with the bench's own message.
+# Grade bench patch check
 set -u
 
 [ $# -ge 2 ] || { echo "usage: eco/grade_bench_check.sh OUT PATCH..." >&2; exit 2; }
@@ -29,6 +13,7 @@ check() {
     if [ "$2" = 0 ]; then echo "grade patch: pass: $1"; else echo "grade patch: FAIL: $1"; status=1; fi
 }
 
+# Build the revision's sources without and with the grade's patch
 rm -rf "$out"
 mkdir -p "$out"
 eco/apply.sh "$out/without" "$@" > /dev/null || { echo "grade patch: FAIL: sources without the patch"; exit 1; }
@@ -63,11 +48,13 @@ cancel_run() {
     [ "$last" = "BENCH PASS" ]
 }
 
+# Expect the cancel run at sign-off's period to fail without the patch
 if cancel_run without 6.66667; then
     check "the cancel run at 6.66667 ns passes without the patch, so the check cannot tell" 1
 else
     check "the cancel run at 6.66667 ns fails without the patch" 0
 fi
+# Expect it to pass with the patch, at sign-off's period and at 20/3 ns
 for period in 6.66667 6.666667; do
     log=$out/with-cancel-$period.log
     cancel_run with $period
@@ -77,6 +64,7 @@ for period in 6.66667 6.666667; do
     [ $ran = 0 ] && [ $zero = 0 ] && [ $used = 0 ]
     check "the cancel run at $period ns with the patch: BENCH PASS, injections_after_cancel 0, period used 20/3 ns" $?
 done
+# Expect 6.66 ns to stop, since it is near no fraction 40 ns x k / n
 cancel_run with 6.66
 log=$out/with-cancel-6.66.log
 grep -q 'ring_clk and clk at 6.660 ns never return to the same phase' "$log" && ! grep -qx 'BENCH PASS' "$log" \

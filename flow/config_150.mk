@@ -1,10 +1,9 @@
 # Elgafar-CRE flow settings of the 150 MHz grade
-#
-# The settings of the 133 MHz revisions, with the grade's constraints and
-# the changes below, each with its reason.
 
+# Settings of the 133 MHz revisions
 include $(dir $(lastword $(MAKEFILE_LIST)))config.mk
 
+# Constraints of the grade
 export SDC_FILE = $(FLOW_DIR)/elgafar_cre_150.sdc
 export ELGAFAR_SDC = $(SDC_FILE)
 

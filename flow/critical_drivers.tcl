@@ -1,15 +1,6 @@
-# Slew and load rule for drivers on setup-critical paths
-#
-# A late path is setup-critical when its slack at the slow corner is under
-# CRITICAL_SLACK_NS. Each cell output on such a path (register outputs
-# included) may drive at most CRITICAL_LOAD_FF per unit of its drive strength
-# (the size in the cell's name, 1 where it has none), which keeps its output
-# slew near CRITICAL_SLEW_NS at the slow corner. The limit goes onto the
-# driver's pin for this session only, never into the constraints, and
-# repair_design then upsizes the driver or buffers its net. The rule runs
-# before setup repair, so that repair starts from drivers that can carry
-# their wires.
+# Setup-critical driver rule
 
+# Drive strength from the size in the cell's name, 1 where it has none
 proc drive_strength {master_name} {
     if {[regexp {_([0-9]+)$} $master_name -> size]} {
         return $size
@@ -17,6 +8,10 @@ proc drive_strength {master_name} {
     return 1
 }
 
+# Limit the load of every output on a path under CRITICAL_SLACK_NS at slow
+# CRITICAL_LOAD_FF per unit of drive keeps the output's slew near
+# CRITICAL_SLEW_NS. Call this before setup repair, so that repair starts
+# from drivers that can carry their wires.
 proc limit_critical_drivers {label} {
     set slack_limit $::env(CRITICAL_SLACK_NS)
     # Capacitance in pF and time in ns, the session's units
@@ -45,12 +40,14 @@ proc limit_critical_drivers {label} {
                 set worst_slew $slew
                 set worst_pin $name
             }
+            # Set the limit for this session only, never in the constraints
             dict set limited $name $load_limit
             set_max_capacitance $load_limit [get_pins $name]
         }
     }
     puts [format "critical drivers %s: %d paths under %.3f ns, %d driver pins limited, largest slew %.3f ns at %s" \
         $label [llength $paths] $slack_limit [dict size $limited] $worst_slew $worst_pin]
+    # Upsize the limited drivers or buffer their nets
     set_max_transition $::env(CRITICAL_SLEW_NS) [get_clocks clk] -data_path
     repair_design_helper
 }

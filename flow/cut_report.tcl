@@ -1,10 +1,6 @@
 # Net crossings through the macro rows
 
-# Count, for a horizontal cut through the middle of each macro row, the nets
-# whose pins lie on both sides of it, and compare them with the vertical
-# tracks (Metal2 and Metal4) that the row's gaps leave at the global-route
-# adjustments. Run on a placed DEF:
-#   DEF=3_place.def openroad -no_init -exit flow/cut_report.tcl
+# Read the placed layout
 set platform_dir $::env(FLOW_HOME)/platforms/ihp-sg13g2
 set sram_dir $::env(PDK_ROOT)/ihp-sg13g2/libs.ref/sg13g2_sram
 read_lef $platform_dir/lef/sg13g2_tech.lef
@@ -70,7 +66,7 @@ foreach net [$block getNets] {
     }
 }
 
-# Report each cut
+# Compare the nets across the middle of each row with its free tracks
 puts [format "%-10s %-48s %8s %10s %8s %6s" "cut y" "macros" "nets" "free um" "tracks" "load"]
 set over 0
 foreach row $rows {

@@ -1,6 +1,4 @@
 # Layout picture from the final GDS
-#
-# klayout -zz -r flow/layout_picture.py -rd gds=6_final.gds -rd lyp=sg13g2.lyp -rd out=doc/layout.png
 
 import os
 import sys

@@ -1,17 +1,4 @@
 # Power grid, 150 MHz grade
-#
-# The grid of flow/pdn.tcl, with narrower stacks from the rails to the
-# TopMetal1 straps. There each stack took the strap's whole 4 um on Metal2
-# to Metal5 at every rail, so that no vertical track of Metal2 or Metal4
-# passed under a strap: the gcell columns under the straps kept about a
-# third of their neighbours' capacity (10 tracks against 29), and where a
-# strap crosses the mouth of row 3's channel that left 78 to 80 tracks of
-# global-route overflow before detailed routing in the release 2.0 layouts.
-# A stack of two cuts a layer, centred on the strap, leaves the rest of its
-# width to the vertical tracks (36 and 10 tracks left, run 025a). Every
-# stack narrows alike; a stack carries a few tens of microamperes, and the
-# static IR drop at sign-off rose from 0.12% to 0.17% (base) and from
-# 0.11% to 0.21% (final), against 2%.
 
 # Connect the cells' and the SRAMs' supply pins
 add_global_connection -net VDD -pin_pattern {^VDD$} -power
@@ -35,6 +22,10 @@ set_voltage_domain -name CORE -power VDD -ground VSS
 define_pdn_grid -name core -voltage_domains CORE -pins TopMetal1
 add_pdn_stripe -grid core -layer Metal1 -width 0.44 -followpins
 add_pdn_stripe -grid core -layer TopMetal1 -width 4.0 -pitch 75.6 -offset 13.0
+# Stack two cuts a layer from the rails to the straps, centred on the strap
+# A stack across the strap's whole 4 um left no vertical track of Metal2 or
+# Metal4 under it (10 tracks against 29 beside it, run 025). A stack carries
+# a few tens of microamperes.
 add_pdn_connect -grid core -layers {Metal1 TopMetal1} -max_columns 2
 
 # SRAM grid

@@ -1,20 +1,4 @@
 # Constraints and repair after the clock tree, 150 MHz grade
-#
-# The steps of flow/post_cts.tcl, with two changes after the tree, both
-# found in the register leaves of the release 2.0 layouts
-# (flow/checks/clock_leaves.tcl, run 025):
-#
-# - Each SRAM clock pin that moves ahead of the registers is driven by a
-#   sg13g2_buf_4 of its own, placed beside the driver of the earlier tree
-#   net that it taps, and no net driven by a buf_1 or buf_2 is tapped. In
-#   2.0 the moved pins hung straight on tree nets that also fed register
-#   leaves, with the wire across to the macro: a sg13g2_buf_1 of the tree
-#   drove 133 um of trunk and the wire to a log macro's second clock, and
-#   the logger and port registers below it, beside the log macros, became
-#   the latest leaves of clk (register skew 0.441 ns at slow on final 150,
-#   against the 0.3 ns of the own clock check).
-# - The weak stages above the latest register leaves are sized up until
-#   the registers' spread by the placement estimate is 0.1 ns (below).
 
 # Buffer any clock that the tree builder left bare
 # The builder can leave a clock of ten registers or fewer without a tree,
@@ -122,6 +106,9 @@ foreach clock {clk ring_clk} {
 }
 
 # One buffer for the SRAM pins on each tapped net, beside the net's driver
+# Pins hung straight on a tree net, with the wire across to the macro, made
+# the registers below that net the latest leaves of clk (0.441 ns of
+# register skew on final 150 in release 2.0, run 025).
 set block [ord::get_db_block]
 set dbu [$block getDefUnits]
 set tap_index 0

@@ -1,9 +1,5 @@
 #!/bin/sh
 # Content stamp of a stage's inputs
-#
-# Usage: flow/stamp.sh STAMP FILE...
-# Rewrites STAMP only when the sum of the files' names and contents changes,
-# so make redoes a stage for a new content and never for a new date.
 stamp=$1
 shift
 mkdir -p "$(dirname "$stamp")"
@@ -13,6 +9,8 @@ for file in "$@"; do
         exit 1
     fi
 done
+# Rewrite the stamp only when the files' names or contents change
+# Make then redoes a stage for new content and never for a new date.
 sum=$(for file in "$@"; do printf '%s ' "$file"; sha256sum < "$file"; done | sha256sum | cut -d' ' -f1)
 if [ ! -f "$stamp" ] || [ "$(cat "$stamp")" != "$sum" ]; then
     echo "$sum" > "$stamp"

@@ -48,7 +48,7 @@ run,commit,stage,wns_ns,tns_ns,hold_ns,overflow,drc,area_um2,utilization_pct,cel
 011-grid-and-index-channel,604ef52,grt,0.61,0.00,0.09,981,,445352,43.3,24343,trial: 112 um; seed 2
 011-grid-and-index-channel,7bbfd91,route,1.07,0.00,0.09,541,0,448556,43.7,24755,committed: 96 um and load margin 20%; WNS at global route; final +0.97 ns; sign-off slack electrical routing antenna fail only on stale pending rows; setup +0.575 ns hold +0.059 ns
 011-grid-and-index-channel,7bbfd91,grt,0.70,0.00,0.09,991,,446696,43.5,24554,trial: committed settings with placement seed 2
-013-record,31d1af6,route,0.575,0.00,0.059,541,0,476901,46.4,26956,whole sign-off from a clean checkout with --record; every check passes, drc and lvs clean; verdict FAIL only on the stale lvs and drc pending rows, since removed; ir 0.076%; power 32.9 mW
+013-record,31d1af6,route,0.575,0.00,0.059,541,0,476901,46.4,26956,"whole sign-off from a clean checkout with --record; every check passes, drc and lvs clean; verdict FAIL only on the stale lvs and drc pending rows, since removed; ir 0.076%; power 32.9 mW"
 014-decap,a8c2ce9,route,0.575,0.00,0.059,541,0,476901,46.4,26956,decap before detailed routing (33134 cells 1.13 nF); base rebuilt and signed off again: SIGNOFF PASS; ir 0.077%; power 32.9 mW
 015-final-revision,a8c2ce9,grt,0.58,0.00,0.05,2860,,,,,final revision on the frozen outline; overflow in the south band around the status crossing and index
 015-final-revision,a8c2ce9,route,0.254,0.00,0.053,2860,0,486744,47.4,27683,routed clean with decap; sign-off FAIL on electrical only: 5 RESET_B pins of a tie net at 2.80 ns slew against 2.507
@@ -56,12 +56,12 @@ run,commit,stage,wns_ns,tns_ns,hold_ns,overflow,drc,area_um2,utilization_pct,cel
 016-final-review-fixes,26a6728,route,0.232,0.00,0.074,876,0,482220,46.9,27256,FILL_LEVEL 176 in the final revision and the review cases; ECO holds macro pins to their own limit (one SRAM input repaired); SIGNOFF PASS elgafar_cre-final with --record; ir 0.058%; power 43.4 mW
 017-release,8cd2b56,route,0.575,0.00,0.059,541,0,476901,46.4,26956,base from a clean checkout: make signoff PASS and --release SIGNOFF PASS; views built and checked
 017-release,8cd2b56,route,0.232,0.00,0.074,876,0,482220,46.9,27256,final from the same checkout: make signoff PASS and --release SIGNOFF PASS; pins and keep-out equal to the base; views built and checked
-018-eco1,4cd12c7,eco1,0.567,0.00,0.059,0,0,478252,46.5,27097,base ECO 1 on the routed base 1.0: 134 cone cells and 3 registers added with 49 reused nets, 110 dead cells removed, 257 decap taken out; SIGNOFF PASS elgafar_cre-base-eco1 with --record
-018-eco1,4cd12c7,eco1,0.233,0.00,0.074,0,0,482910,47.0,27318,final ECO 1 on the routed final 1.0: 31 cone cells and 3 registers added with 22 reused nets, 17 dead cells removed, 93 decap taken out; SIGNOFF PASS elgafar_cre-final-eco1 with --record
+018-eco1,4cd12c7,eco1,0.567,0.00,0.059,0,0,478252,46.5,27097,"base ECO 1 on the routed base 1.0: 134 cone cells and 3 registers added with 49 reused nets, 110 dead cells removed, 257 decap taken out; SIGNOFF PASS elgafar_cre-base-eco1 with --record"
+018-eco1,4cd12c7,eco1,0.233,0.00,0.074,0,0,482910,47.0,27318,"final ECO 1 on the routed final 1.0: 31 cone cells and 3 registers added with 22 reused nets, 17 dead cells removed, 93 decap taken out; SIGNOFF PASS elgafar_cre-final-eco1 with --record"
 019-release-1.1,9492908,eco1,0.567,0.00,0.059,0,0,478252,46.5,27097,base ECO 1 from a clean checkout: make signoff PASS on all four revisions and --release SIGNOFF PASS; views built and checked
 019-release-1.1,9492908,eco1,0.233,0.00,0.074,0,0,482910,47.0,27318,final ECO 1 from the same checkout: --release SIGNOFF PASS; pins and keep-out equal to the base; views built and checked
-020-spare-cells,c5af09b,spare,0.546,0.00,0.060,0,0,497318,46.5,28207,base spare on the routed base ECO 1: 74 islands of 15 spare cells (1110) in fill and decap, 296 tie nets routed, 1702 decap taken out; SIGNOFF PASS elgafar_cre-base-spare with --record; utilization and cells without spares 46.5% and 27097
-020-spare-cells,c5af09b,spare,0.235,0.00,0.077,0,0,503264,47.0,28503,final spare on the routed final ECO 1: 79 islands (1185 cells), 316 tie nets routed, 1876 decap taken out; SIGNOFF PASS elgafar_cre-final-spare with --record; utilization and cells without spares 47.0% and 27318
+020-spare-cells,c5af09b,spare,0.546,0.00,0.060,0,0,497318,46.5,28207,"base spare on the routed base ECO 1: 74 islands of 15 spare cells (1110) in fill and decap, 296 tie nets routed, 1702 decap taken out; SIGNOFF PASS elgafar_cre-base-spare with --record; utilization and cells without spares 46.5% and 27097"
+020-spare-cells,c5af09b,spare,0.235,0.00,0.077,0,0,503264,47.0,28503,"final spare on the routed final ECO 1: 79 islands (1185 cells), 316 tie nets routed, 1876 decap taken out; SIGNOFF PASS elgafar_cre-final-spare with --record; utilization and cells without spares 47.0% and 27318"
 021-release-1.2,11b2f0f,spare,0.546,0.00,0.060,0,0,497318,46.5,28207,base spare from a clean checkout: make signoff PASS on all six configurations and --release SIGNOFF PASS; views built and checked
 021-release-1.2,11b2f0f,spare,0.235,0.00,0.077,0,0,503264,47.0,28503,final spare from the same checkout: --release SIGNOFF PASS; pins and keep-out equal to the base; views built and checked
 022-release-1.2-at-150,5b42407,spare,-0.288,-2.445,,,,,,,"base spare of 1.2 timed at 6.667 ns on sign-off's extraction: 24 failing endpoints, worst u_cdc injection mask to the store ports behind a scan flip-flop's Q on 214 fF; largest slew on the 100 worst paths 1.605 ns"

@@ -1,6 +1,4 @@
 # Clock tree check of the final layout
-#
-# DEF=final.def CORNER=slow|fast [SPEF=final.spef] openroad -no_init -exit flow/checks/clock_check.tcl
 
 set check_dir [file dirname [file normalize [info script]]]
 set project_dir [file dirname [file dirname $check_dir]]

@@ -1,14 +1,4 @@
-# The latest and earliest register leaves of clk, with the buffer chain
-# that each hangs on
-#
-# DEF=final.def SPEF=final.spef CORNER=slow CLOCK_SDC=... [LEAVES=20]
-#     openroad -no_init -exit flow/checks/clock_leaves.tcl
-#
-# For each leaf: its arrival, its place, and every clock buffer from the
-# root down to it with the cell, the place, the arrival at its output and
-# the distance to the next stage. The SRAM clock pins are listed with the
-# chain of the first of them that shares a buffer with a listed leaf.
-# A report only: it judges nothing.
+# Clock leaf report of clk
 
 set platform_dir $::env(FLOW_HOME)/platforms/ihp-sg13g2
 set sram_dir $::env(PDK_ROOT)/ihp-sg13g2/libs.ref/sg13g2_sram

@@ -1,7 +1,4 @@
-# Floorplan and scan check of the placed or final design
-#
-# DEF=placed.def openroad -no_init -exit flow/checks/floorplan_check.tcl
-# DEF=final.def FINAL=1 openroad -no_init -exit flow/checks/floorplan_check.tcl
+# Floorplan and scan check
 
 set check_dir [file dirname [file normalize [info script]]]
 set flow_dir [file dirname $check_dir]

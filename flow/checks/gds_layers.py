@@ -1,6 +1,4 @@
 # Layer check of the final GDS
-#
-# klayout -b -r flow/checks/gds_layers.py -rd gds=6_final.gds -rd top=elgafar_cre
 
 import sys
 

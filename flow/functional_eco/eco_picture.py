@@ -1,7 +1,4 @@
-# Layout picture with the cells of the functional ECO marked
-#
-# klayout -zz -r flow/functional_eco/eco_picture.py -rd gds=6_final.gds -rd def=6_final.def
-#     -rd cells=eco1_placed_cells.txt -rd lyp=sg13g2.lyp -rd out=doc/layout-eco1.png
+# Layout picture with the ECO cells marked
 
 import os
 import re

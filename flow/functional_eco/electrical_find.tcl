@@ -1,10 +1,4 @@
-# Drivers of pins over the slew or capacitance limit, at the slow corner
-#
-# As the slew check of the 1.0 ECO stage, with the sign-off extraction, and
-# with the load limits of the cells as well. ECO_CAP_MARGIN takes the
-# capacitance that much higher than sign-off's. It is 0 in the ECO stage:
-# a margin there also finds cells of 1.0 close to their limits, and
-# upsizing one of those can move it.
+# Functional ECO: drivers over the slew or load limit
 
 foreach lef $::env(ECO_LEFS) {
     read_lef $lef
@@ -28,6 +22,8 @@ write_spef $spef
 set file [open $spef]
 set text [read $file]
 close $file
+# ECO_CAP_MARGIN is 0 in the ECO stage. A margin also finds cells of 1.0
+# close to their limits, and upsizing one of those can move it.
 set scale [format %.4f [expr {1.12 * (1.0 + $::env(ECO_CAP_MARGIN))}]]
 if {![regsub {\n\*C_UNIT 1 PF\n} $text "\n*C_UNIT $scale PF\n" text]} {
     error "eco: no '*C_UNIT 1 PF' line in the extracted parasitics"

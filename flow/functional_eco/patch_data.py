@@ -1,11 +1,5 @@
 #!/usr/bin/env python3
 # Patch as Tcl data for the edit step
-#
-#   patch_data.py PATCH.json OUT.tcl
-#
-# Buffers inside the cones are dropped: synthesis sized them for the fanout
-# of its own netlist, and each copied net drives only the cone's cells. A
-# constant leaf gets a tie cell of its own.
 
 import json
 import re
@@ -32,7 +26,9 @@ def main():
         return 2
     patch = json.load(open(sys.argv[1]))
 
-    # Follow buffers back to the net they repeat
+    # Drop the buffers in the cones and follow each back to the net it repeats
+    # Synthesis sized them for the fanout of its own netlist, and each copied
+    # net drives only the cone's cells.
     through = {}
     cells = []
     for cell in patch["cells"]:

@@ -1,10 +1,5 @@
 #!/usr/bin/env bash
 # Restore decoder count test
-#
-#   tests/decoders/run.sh [N...]      build and run for each decoder count N (default 1 2)
-#   tests/decoders/run.sh --rtl DIR   take the RTL from DIR instead of rtl/
-#   tests/decoders/run.sh --bench SV  take another bench file
-#   tests/decoders/run.sh --build DIR build and log in DIR instead of build/decoders
 set -u
 
 root=$(cd "$(dirname "$0")/../.." && pwd)

@@ -1,10 +1,5 @@
 #!/usr/bin/env bash
 # Scan shift check
-#
-#   tests/scan/run.sh [NETLIST]
-#
-# NETLIST defaults to SCAN_NETLIST, then to the placed netlist. SCAN_TABLE
-# names a chain table to simulate in place of the traced one.
 set -u
 
 root=$(cd "$(dirname "$0")/../.." && pwd)

@@ -1,10 +1,5 @@
 #!/usr/bin/env bash
 # Four-state reset check
-#
-#   tests/xprop/run.sh [rtl] [NETLIST...]
-#
-# Without arguments the RTL in XPROP_RTL (default rtl/) and the netlist in
-# XPROP_NETLIST (default the synthesized one) are simulated.
 set -u
 
 root=$(cd "$(dirname "$0")/../.." && pwd)
