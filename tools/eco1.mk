@@ -1,12 +1,4 @@
-# Functional ECO of release 1.1, with laypnr on the routed 1.0 database
-#
-# REV=base-eco1 and REV=final-eco1 start from the routed database of their
-# 1.0 revision (5_route.odb, after its slew ECO). The patch comes from the
-# synthesized 1.0 and ECO netlists; laypnr edits, places, routes and fills;
-# the slew check of flow.mk's ECO stage follows; OpenROAD-flow-scripts
-# writes the final database, DEF, netlist, parasitics and GDS of the
-# variant. Each step saves its database and is redone only when the
-# content of its inputs changes.
+# Functional ECO of release 1.1
 
 ECO1_PARENT = $(patsubst %-eco1,%,$(filter %-eco1,$(REV)))
 

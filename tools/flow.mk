@@ -1,8 +1,4 @@
 # Tool commands of the flow
-#
-# Synthesis is gatesyn, placement and routing laypnr (driving the
-# OpenROAD-flow-scripts makefile), equivalence eqcheck. The top-level
-# Makefile names only the targets below.
 
 GATESYN ?= gatesyn
 LAYPNR ?= /usr/local/bin/laypnr
@@ -62,13 +58,13 @@ $(STAMPS)/tools.txt: FORCE
 
 # Synthesis
 $(STAMPS)/synth.sum: FORCE $(STAMPS)/tools.txt $(REV_SOURCES)
-	@flow/stamp.sh $@ $(RTL_FILES) tools/synth.tcl $(SDC) $(STAMPS)/tools.txt
+	@flow/stamp.sh $@ $(RTL_FILES) tools/synth.tcl $(SDC) $(STAMPS)/tools.txt $(SYNTH_INPUTS)
 
 $(SYNTH_DIR)/elgafar_cre.v: $(STAMPS)/synth.sum
 	@echo "synth: $(words $(RTL_FILES)) RTL files, $(THREADS) threads"
 	rm -rf $(SYNTH_DIR)
 	mkdir -p $(SYNTH_DIR)
-	$(GATESYN) tools/synth.tcl $(SYNTH_DIR) $(SDC) $(THREADS) $(RTL_FILES) > $(SYNTH_DIR)/synth.log 2>&1 \
+	$(SYNTH_ENV) $(GATESYN) tools/synth.tcl $(SYNTH_DIR) $(SDC) $(THREADS) $(RTL_FILES) > $(SYNTH_DIR)/synth.log 2>&1 \
 	    || { tail -40 $(SYNTH_DIR)/synth.log; rm -f $@; exit 1; }
 	cp $(SDC) $(SYNTH_DIR)/elgafar_cre.sdc
 	@grep -h "FLOW-040\|Chip area for top" $(SYNTH_DIR)/synth.log
@@ -191,7 +187,7 @@ $(ORFS_RESULTS)/5_route.odb: $(STAMPS)/eco.sum
 	    $(ECO_ENV) ECO_DEF=5_4_eco.def ECO_LIST=5_4_eco_left.txt \
 	        openroad -no_init -no_splash -exit -threads $(THREADS) $(CURDIR)/flow/eco_find.tcl > $(ORFS_LOGS)/5_4_eco_check.log 2>&1 \
 	        || { tail -20 $(ORFS_LOGS)/5_4_eco_check.log; exit 1; }; \
-	    grep -h "^eco: .*routed again\|^eco: .* -> \|no larger\|no room" $(ECO_LOG); \
+	    grep -h "^eco: .*routed again\|^eco: .* -> \|buffered by\|no larger\|no room" $(ECO_LOG); \
 	    grep -h "^eco: .* drivers" $(ORFS_LOGS)/5_4_eco_check.log | sed 's/^eco:/eco: after the repair,/'; \
 	    cp 5_4_eco.odb 5_route.odb; \
 	else \

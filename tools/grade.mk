@@ -1,10 +1,4 @@
-# The 150 MHz grade of release 2.0, laid out anew by the flow
-#
-# REV=base-150 and REV=final-150 carry the ECO 1 sources of their revision
-# and go through every stage of flow.mk (gatesyn, laypnr driving
-# OpenROAD-flow-scripts, eqcheck) with the grade's constraints and the
-# grade's flow settings, flow/config_150.mk, which start from those of the
-# 133 MHz revisions.
+# The 150 MHz grade
 
 GRADE = $(if $(filter %-150,$(REV)),150)
 

@@ -1,11 +1,4 @@
-# Spare cell islands of release 1.2, with laypnr on the routed 1.1 database
-#
-# REV=base-spare and REV=final-spare start from the routed database of
-# their ECO 1 revision (5_route.odb). The island plan comes from its DEF;
-# laypnr places the islands in the spacers, routes the tie nets, checks
-# antennas and fills; OpenROAD-flow-scripts writes the final database, DEF,
-# netlist, parasitics and GDS of the variant. Each step saves its database
-# and is redone only when the content of its inputs changes.
+# Spare cell islands of release 1.2
 
 SPARE_PARENT = $(patsubst %-spare,%-eco1,$(filter %-spare,$(REV)))
 

@@ -1,6 +1,4 @@
 # Elgafar-CRE synthesis
-#
-# gatesyn tools/synth.tcl OUT_DIR SDC THREADS RTL_FILES...
 
 lassign $argv out_dir sdc_file threads
 set rtl_files [lrange $argv 3 end]
@@ -46,7 +44,15 @@ read_sdc -read_dir /opt/signoff $sdc_file
 # Keep the instantiated clock gates, also those that are always enabled
 set_dont_touch [get_cells -hierarchical -filter "ref_name == sg13g2_slgcp_1" *]
 
-synthesize -stages $out_dir/stages
+# Price the switching of a workload test where one is given, with no
+# clock gates beyond those of the RTL
+if {[info exists ::env(SYNTH_ACTIVITY)]} {
+    read_activity -scope tb_elgafar_cre/dut $::env(SYNTH_ACTIVITY)
+    set_clock_gating -off
+    synthesize -stages $out_dir/stages -power $::env(SYNTH_POWER)
+} else {
+    synthesize -stages $out_dir/stages
+}
 report_results
 report_design_area
 report_cell_usage
