@@ -8,6 +8,11 @@ include tools/flow.mk
 include tools/grade.mk
 include tools/eco1.mk
 include tools/spare.mk
+include tools/lp.mk
+
+# Revisions laid out anew, with spare islands planned before detailed
+# placement: the 150 MHz grade and the low-power revisions
+ANEW = $(GRADE)$(LP)
 
 # Sign-off configuration and source tree of each revision. The final
 # revision is the base with the final drop of eco/ applied, in a copy.
@@ -22,6 +27,8 @@ SIGNOFF_CONFIG_base-spare = signoff/elgafar_cre_base_spare.toml
 SIGNOFF_CONFIG_final-spare = signoff/elgafar_cre_final_spare.toml
 SIGNOFF_CONFIG_base-150 = signoff/elgafar_cre_base_150.toml
 SIGNOFF_CONFIG_final-150 = signoff/elgafar_cre_final_150.toml
+SIGNOFF_CONFIG_base-lp = signoff/elgafar_cre_base_lp.toml
+SIGNOFF_CONFIG_final-lp = signoff/elgafar_cre_final_lp.toml
 SIGNOFF_CONFIG = $(SIGNOFF_CONFIG_$(REV))
 REV_PATCHES_final = final
 REV_PATCHES_base-eco1 = base-eco1
@@ -30,6 +37,8 @@ REV_PATCHES_base-spare = base-eco1
 REV_PATCHES_final-spare = final final-eco1
 REV_PATCHES_base-150 = base-eco1 grade-bench
 REV_PATCHES_final-150 = final final-eco1 grade-bench
+REV_PATCHES_base-lp = base-eco1
+REV_PATCHES_final-lp = final final-eco1
 REV_ROOT = $(if $(filter base,$(REV)),$(CURDIR),$(abspath $(BUILD))/$(REV)/src)
 
 rev-sources:
@@ -37,7 +46,7 @@ rev-sources:
 
 .PHONY: synth floorplan place equivalence early floorplan-check bench model ci-flow \
     ci function function-eco1 function-spare function-150 unit model-test sim-checks cts grt route eco eco1 spare final gds layout-check \
-    picture picture-eco1 picture-spare spare-table floorplan-check-faults signoff signoff-rev signoff-verdict own-checks rev-sources compare-revisions views views-check \
+    picture picture-eco1 picture-spare power-breakdown spare-table floorplan-check-faults signoff signoff-rev signoff-verdict own-checks rev-sources compare-revisions views views-check \
     path-classes grade-patch-check picture-grade
 
 # Synthesized netlist and its constraints
@@ -83,7 +92,7 @@ early: $(PLACED_DEF)
 # Placed design against the floorplan and scan targets, and the sequencer
 # copies kept apart in the netlist
 floorplan-check: $(PLACED_DEF)
-	DEF=$(PLACED_DEF) $(if $(GRADE),SPARES=flow/spare_cells/mix.txt SPARE_SPREAD_UM=40) \
+	DEF=$(PLACED_DEF) $(if $(ANEW),SPARES=flow/spare_cells/mix.txt SPARE_SPREAD_UM=40) \
 	    openroad -no_init -no_splash -exit -threads $(THREADS) flow/checks/floorplan_check.tcl
 	python3 flow/checks/seq_copies.py $(PLACED_NETLIST)
 
@@ -147,11 +156,13 @@ $(addprefix function-,$(FUNCTION_REVISIONS)):
 function-eco1: function-base-eco1 function-final-eco1
 function-150: function-base-150 function-final-150
 
-# Lock of the spare configurations, whose RTL and bench are those of the
-# ECO 1 revisions
+# Lock of the spare and low-power configurations, whose RTL and bench are
+# those of the ECO 1 revisions
 function-spare:
 	signoff run signoff/elgafar_cre_base_spare.toml --only lock --out $(BUILD)/signoff/ci-function-base-spare
 	signoff run signoff/elgafar_cre_final_spare.toml --only lock --out $(BUILD)/signoff/ci-function-final-spare
+	signoff run signoff/elgafar_cre_base_lp.toml --only lock --out $(BUILD)/signoff/ci-function-base-lp
+	signoff run signoff/elgafar_cre_final_lp.toml --only lock --out $(BUILD)/signoff/ci-function-final-lp
 
 # The flow through placement of one revision, with make's own job count
 ci-flow-%:
@@ -163,7 +174,7 @@ ci-flow-%:
 # on one compiler or simulator process: one at a time took 1,684 s and
 # five at a time 500 s (run 027).
 CI_JOBS ?= 5
-CI_CHECKS = function-final-150 function-final function-final-eco1 ci-flow-final-150 ci-flow-base \
+CI_CHECKS = function-final-150 function-final function-final-eco1 ci-flow-final-150 ci-flow-final-lp ci-flow-base \
     function function-base-150 function-base-eco1 unit function-spare model-test
 ci:
 	for rev in $(FUNCTION_REVISIONS); do $(MAKE) --no-print-directory rev-sources REV=$$rev || exit 1; done
@@ -194,7 +205,7 @@ picture-spare: $(SPARE_DONE)
 GRADE_SPARE_CELLS = $(ORFS_RESULTS)/spare_cells.txt
 
 picture-grade: $(FINAL_GDS)
-	@[ -n "$(GRADE)" ] || { echo "picture-grade: $(REV) is not a grade revision"; exit 1; }
+	@[ -n "$(ANEW)" ] || { echo "picture-grade: $(REV) is not laid out anew"; exit 1; }
 	grep -o "^ *- spare_[0-9]*_[a-z_0-9]* sg13g2_" $(FINAL_DEF) | awk '{ print $$2 }' > $(GRADE_SPARE_CELLS)
 	QT_QPA_PLATFORM=offscreen klayout -zz -r flow/functional_eco/eco_picture.py -rd gds=$(FINAL_GDS) -rd def=$(FINAL_DEF) \
 	    -rd cells=$(GRADE_SPARE_CELLS) -rd lyp=$(FLOW_HOME)/platforms/ihp-sg13g2/sg13g2.lyp \
@@ -211,7 +222,7 @@ spare-table:
 # clock trees at the slow and fast corners, and the layers of the GDS
 layout-check: $(LAYOUT_DONE)
 	@status=0; \
-	DEF=$(FINAL_DEF) FINAL=1 $(if $(SPARE_PARENT)$(GRADE),SPARES=flow/spare_cells/mix.txt) $(if $(GRADE),SPARE_SPREAD_UM=40) \
+	DEF=$(FINAL_DEF) FINAL=1 $(if $(SPARE_PARENT)$(ANEW),SPARES=flow/spare_cells/mix.txt) $(if $(ANEW),SPARE_SPREAD_UM=40) \
 	    openroad -no_init -no_splash -exit -threads $(THREADS) flow/checks/floorplan_check.tcl || status=1; \
 	python3 flow/checks/seq_copies.py $(ORFS_RESULTS)/6_final.v || status=1; \
 	for corner in slow fast; do \
@@ -227,12 +238,12 @@ layout-check: $(LAYOUT_DONE)
 # spare input left open, and on a grade revision one island cell moved
 # 60 um from its centre, where the check must fail on every fault
 SPARE_FAULTY_DEF = $(BUILD)/spare-faults-$(REV).def
-SPARE_FAULT_MOVE = $(if $(GRADE),spare_20_flop_set)
+SPARE_FAULT_MOVE = $(if $(ANEW),spare_20_flop_set)
 
 floorplan-check-faults: $(LAYOUT_DONE)
 	DEF=$(FINAL_DEF) OPEN_PIN=spare_10_xor/A $(if $(SPARE_FAULT_MOVE),MOVE_CELL=$(SPARE_FAULT_MOVE)) \
 	    FAULTY_DEF=$(SPARE_FAULTY_DEF) openroad -no_init -no_splash -exit flow/checks/spare_faults.tcl | grep "^faults:"
-	@if DEF=$(SPARE_FAULTY_DEF) FINAL=1 SPARES=flow/spare_cells/mix.txt $(if $(GRADE),SPARE_SPREAD_UM=40) \
+	@if DEF=$(SPARE_FAULTY_DEF) FINAL=1 SPARES=flow/spare_cells/mix.txt $(if $(ANEW),SPARE_SPREAD_UM=40) \
 	        openroad -no_init -no_splash -exit -threads $(THREADS) flow/checks/floorplan_check.tcl \
 	        > $(BUILD)/spare-faults-$(REV).log 2>&1; then \
 	    echo "floorplan check passed a layout with spare faults"; exit 1; \
@@ -266,6 +277,25 @@ path-classes:
 	python3 flow/checks/path_classes.py $(PATH_CLASSES_DIR)/func.tsv $(PATH_CLASSES_DIR)/scan_capture.tsv \
 	    --out $(PATH_CLASSES_DIR)/report.txt
 
+# Power breakdown of a signed-off revision, from its sign-off folder, by
+# group, unit and cause (flow/power/). The spare revisions' layouts were
+# placed from the 1.0 synthesis, whose instance names they keep.
+POWER_SIGNOFF ?= $(BUILD)/signoff/full-$(REV)
+POWER_NETLIST_base-spare = $(BUILD)/synth/base/elgafar_cre.v
+POWER_NETLIST_final-spare = $(BUILD)/synth/final/elgafar_cre.v
+POWER_NETLIST = $(or $(POWER_NETLIST_$(REV)),$(SYNTH_DIR)/elgafar_cre.v)
+POWER_TABLES = $(BUILD)/power/$(REV)/breakdown
+POWER_ENV = SIGNOFF_DIR=$(POWER_SIGNOFF) OUT_DIR=$(POWER_TABLES) SDC_FILE=$(SDC)
+
+power-breakdown:
+	@mkdir -p $(POWER_TABLES)
+	for step in power slack; do \
+	    $(POWER_ENV) POWER_STEP=$$step openroad -no_init -no_splash -exit -threads $(THREADS) flow/power/breakdown.tcl \
+	        > $(POWER_TABLES)/$$step.log 2>&1 || { tail -20 $(POWER_TABLES)/$$step.log; exit 1; }; \
+	done
+	python3 flow/power/breakdown.py report --name $(REV) --signoff $(POWER_SIGNOFF) --netlist $(POWER_NETLIST) \
+	    --tables $(POWER_TABLES) --out $(BUILD)/power/$(REV)/breakdown.rst
+
 # The grade's clk period in the own clock check: 20/3 ns
 GRADE_PERIOD_NS ?= 6.666667
 
@@ -280,7 +310,7 @@ grade-patch-check:
 
 # Die, pins and keep-out of every other revision against the base
 REVISION_RESULTS = $(BUILD)/orfs/results/ihp-sg13g2/elgafar_cre
-COMPARED_REVISIONS = final base-eco1 final-eco1 base-spare final-spare base-150 final-150
+COMPARED_REVISIONS = final base-eco1 final-eco1 base-spare final-spare base-150 final-150 base-lp final-lp
 
 compare-revisions:
 	@status=0; \
@@ -296,16 +326,16 @@ compare-revisions:
 # base. The 1.0 revisions are built first, since the ECO revisions start
 # from their routed databases. Outside CI. Each part runs even when an
 # earlier one fails.
-# Sign-off gives each mutant's equivalence proof a time budget of its own,
-# and the final revisions' mutant bar rests on one proof (mutant 18): in
-# runs 026 and 027a it gave no answer while another sign-off shared the
-# machine, at the same priority and at the lowest. So the revisions in
-# SIGNOFF_ALONE (the final revisions) are signed off first, one at a time
-# with nothing beside them; then the others, SIGNOFF_JOBS at a time, while
-# the own checks of the first ones run at the lowest priority
-# (SIGNOFF_NICE). Each revision keeps its own log in the build folder,
-# printed when all have finished.
-REVISIONS = base final base-eco1 final-eco1 base-spare final-spare base-150 final-150
+# Sign-off gives each mutant's equivalence proof a CPU limit of its own
+# (20 s, which the configurations' patience does not raise: run 028), and
+# the final revisions' mutant bar rests on one proof (mutant 18): in runs
+# 026, 027a and 028 it gave no answer while another sign-off shared the
+# machine. So the revisions in SIGNOFF_ALONE (the final revisions) are
+# signed off first, one at a time with nothing beside them; then the
+# others, SIGNOFF_JOBS at a time, while the own checks of the first ones
+# run at the lowest priority (SIGNOFF_NICE). Each revision keeps its own
+# log in the build folder, printed when all have finished.
+REVISIONS = base final base-eco1 final-eco1 base-spare final-spare base-150 final-150 base-lp final-lp
 SIGNOFF_ALONE ?= $(filter final%,$(REVISIONS))
 SIGNOFF_SHARED = $(filter-out $(SIGNOFF_ALONE),$(REVISIONS))
 SIGNOFF_JOBS ?= 2

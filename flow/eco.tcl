@@ -1,12 +1,12 @@
 # Electrical ECO on the routed database
-#
-# Each driver in the list is upsized in place by two steps of its family,
-# taking the width that it needs from the decap and fill cells beside it.
-# Only its nets are routed again.
 
 set in_db $::env(ECO_IN)
 set out_db $::env(ECO_OUT)
 
+# Read the cells' functions, which buffering needs, then the database
+foreach lib $::env(ECO_LIBS) {
+    read_liberty $lib
+}
 read_db $in_db
 set block [ord::get_db_block]
 set db [ord::get_db]
@@ -104,13 +104,67 @@ proc spacer_runs {block x y width reach} {
     return [lsort -integer -index 0 $runs]
 }
 
+# Buffer a macro's output beside its pin, in the nearest free run
+# A macro has no larger size, and its output pins carry load limits of
+# their own (64 fF on the SRAMs).
+proc buffer_macro_output {block inst pin_name reach} {
+    set micron [$block getDbUnitsPerMicron]
+    set iterm [$inst findITerm $pin_name]
+    set net [$iterm getNet]
+    set box [$iterm getBBox]
+    set x [expr {([$box xMin] + [$box xMax]) / 2}]
+    set y [expr {([$box yMin] + [$box yMax]) / 2}]
+    set master [[ord::get_db] findMaster sg13g2_buf_4]
+    set runs [spacer_runs $block $x $y [$master getWidth] $reach]
+    if {$runs eq ""} {
+        return {}
+    }
+    lassign [lindex $runs 0] distance run_x run_y orient spacers
+    foreach spacer $spacers {
+        odb::dbInst_destroy $spacer
+    }
+    set count [incr ::eco_buffers]
+    set buffer [insert_buffer -buffer_cell sg13g2_buf_4 -net [$net getName] \
+        -location [list [expr {double($run_x) / $micron}] [expr {double($run_y) / $micron}]] \
+        -buffer_name eco_buffer_$count -net_name eco_net_$count]
+    set buffer_inst [$block findInst [get_full_name $buffer]]
+    $buffer_inst setOrient $orient
+    $buffer_inst setLocation $run_x $run_y
+    $buffer_inst setPlacementStatus FIRM
+    puts [format "eco: %s/%s buffered by %s, %.2f um away, %d spacer cells taken" \
+        [$inst getName] $pin_name [$buffer_inst getName] [expr {double($distance) / $micron}] [llength $spacers]]
+    set nets {}
+    foreach buffer_iterm [$buffer_inst getITerms] {
+        set buffer_net [$buffer_iterm getNet]
+        if {$buffer_net ne "NULL" && [$buffer_net getSigType] eq "SIGNAL"} {
+            lappend nets $buffer_net
+        }
+    }
+    return $nets
+}
+
 # Upsize each driver, in place or in the nearest free run of its width
 set rerouted [dict create]
 set unrepaired 0
+set ::eco_buffers 0
 set reach [expr {60 * [$block getDbUnitsPerMicron]}]
-foreach name $drivers {
+foreach entry $drivers {
+    set fields [split $entry \t]
+    set name [lindex $fields 0]
+    set pin_name [lindex $fields 1]
     set inst [$block findInst $name]
     set old_master [$inst getMaster]
+    if {[$old_master isBlock] && $pin_name ne ""} {
+        set nets [buffer_macro_output $block $inst $pin_name $reach]
+        if {$nets eq ""} {
+            puts "eco: $name has no room for a buffer beside $pin_name"
+            incr unrepaired
+        }
+        foreach net $nets {
+            dict set rerouted [$net getName] $net
+        }
+        continue
+    }
     set new_name [larger_master $db [$old_master getName]]
     if {$new_name eq ""} {
         puts "eco: $name ([$old_master getName]) has no larger size"

@@ -1,9 +1,4 @@
-# Drivers of pins over the slew limit or the load limit, at the slow corner
-#
-# Reads the routed DEF with the sign-off extraction (nominal rules, every
-# capacitance 12% up at slow) and writes the drivers of every pin whose slew
-# is over the limit less a margin, and of every pin over its load limit,
-# one per line.
+# Drivers over the slew or load limit
 
 foreach lef $::env(ECO_LEFS) {
     read_lef $lef
@@ -19,7 +14,7 @@ foreach clock [all_clocks] {
     set_propagated_clock $clock
 }
 
-# Extract and scale to the slow corner
+# Extract as sign-off does, nominal rules with every capacitance 12% up at slow
 set spef [file rootname $::env(ECO_LIST)].spef
 define_process_corner -ext_model_index 0 nominal
 extract_parasitics -ext_model_file $::env(ECO_RCX_RULES)
@@ -62,8 +57,9 @@ sta::redirect_string_begin
 report_check_types -max_capacitance -violators -digits 4
 set cap_text [sta::redirect_string_end]
 
-# Keep the drivers of standard-cell nets
+# Keep the drivers of the nets over a limit, with their output pins
 set drivers {}
+set driver_pin [dict create]
 set count 0
 set cap_count 0
 set lines {}
@@ -89,12 +85,13 @@ foreach {kind line} $lines {
         set cell [get_full_name [get_cells -of_objects $driver]]
         if {[lsearch -exact $drivers $cell] < 0} {
             lappend drivers $cell
+            dict set driver_pin $cell [get_property $driver lib_pin_name]
         }
     }
 }
 set file [open $::env(ECO_LIST) w]
 foreach driver $drivers {
-    puts $file $driver
+    puts $file "$driver\t[dict get $driver_pin $driver]"
 }
 close $file
 puts [format "eco: %d pins over %.3f ns (%.4f ns less %.0f%%) or a macro's own limit, %d over their load limit, %d drivers" \
