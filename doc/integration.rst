@@ -738,3 +738,68 @@ scan shift rate (``make compare-revisions``).
    * - view check, largest difference over 944 port checks
      - 6.7 ps slow, 3.8 ps fast
      - 9.0 ps slow, 5.3 ps fast
+
+Release 3.0
+~~~~~~~~~~~
+
+Release 3.0 adds two revisions for the 133 MHz slot, base-lp and final-lp.
+They carry the RTL, function, ``ID``, registers and cycle counts of base ECO
+1 and final ECO 1 and are laid out anew for less power on the workload run
+(*Elgafar-CRE implementation plan*, section Low-power revisions), with
+islands of spare cells as in the 150 MHz grade.
+
+Which revision to take. A new chip with the 133 MHz slot should take
+base-lp or final-lp, by the function it needs: the same pins, port budgets
+and function as base spare and final spare, 6.6% (base) and 7.4% (final)
+less power on the workload run, a clock tree of half the depth, and setup
+slack inside the block of +0.200 and +0.548 ns. A chip already built with
+release 1.2 keeps it; the spare revisions stay buildable and signed off.
+
+What changes for you against release 1.2: the netlists, GDS, parasitics and
+Liberty views (``make views REV=base-lp`` or ``final-lp``), the clock
+insertion delays, the port timing and the power below. Rerun LVS, antenna
+and timing on the new views and balance your tree to the new insertion
+delays: the mean ``clk`` arrival at the port registers at slow is 0.236 ns
+(base) and 0.207 ns (final) earlier than in release 1.2. The supply
+pins, straps and their pitch are as before.
+
+What does not change: the outline, every pin and its order, the keep-out,
+the supply pins on TopMetal1, the port budgets in ns, ``ring_clk`` and the
+scan shift rate (``make compare-revisions``).
+
+.. list-table::
+   :header-rows: 1
+
+   * - figure, run 028 (sign-off 028b and 028c)
+     - base-lp
+     - final-lp
+   * - setup slack inside the block, slow, at 7.5 ns
+     - +0.200 ns (1.2: +0.546)
+     - +0.548 ns (1.2: +0.235)
+   * - hold slack inside the block, fast
+     - +0.069 ns (1.2: +0.060)
+     - +0.074 ns (1.2: +0.077)
+   * - ``clk`` insertion, mean of the port registers, slow / typical / fast
+     - 1.987 / 1.238 / 0.821 ns
+     - 2.331 / 1.434 / 0.925 ns
+   * - ``clk`` port registers, largest distance from the mean, slow
+     - 0.082 ns
+     - 0.088 ns
+   * - ``clk`` registers, earliest to latest, slow (own clock check)
+     - 1.892 to 2.085 ns
+     - 2.241 to 2.461 ns
+   * - ``ring_clk`` insertion, mean of the port registers, slow / typical / fast
+     - 1.510 / 0.955 / 0.640 ns
+     - 1.508 / 0.948 / 0.633 ns
+   * - power at 133 MHz, workload run; leakage
+     - 30.8 mW (1.2: 33.0); 31 uW
+     - 40.3 mW (1.2: 43.5); 31 uW
+   * - static IR drop, ideal supplies at the pins
+     - 0.171% (2.05 mV)
+     - 0.138% (1.66 mV)
+   * - islands, spare cells
+     - 78, 1,170
+     - 83, 1,245
+   * - view check, largest difference over 944 port checks
+     - 9.4 ps slow, 5.7 ps fast
+     - 9.5 ps slow, 6.0 ps fast

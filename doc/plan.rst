@@ -677,3 +677,124 @@ at slow was 0.441 ns, over the own clock check's 0.3 ns. Release 2.1 (run
 025): setup +0.510 and +0.293 ns, hold +0.065 and +0.064 ns, register
 skew 0.224 and 0.207 ns, 5 and 27 tracks of overflow before detailed
 routing, static drop 0.167% and 0.205%, SIGNOFF PASS on both.
+
+Low-power revisions
+-------------------
+
+Release 3.0 adds two revisions for the 133 MHz slot, base-lp and final-lp.
+They carry the RTL, ``ID``, bench and patches of base ECO 1 and final ECO 1
+unchanged and are synthesized, placed and routed anew for ``clk`` at 7.5 ns,
+in the outline, pins, pin order and keep-out of release 1.2. Their flow
+settings are those of the 150 MHz grade with the 133 MHz constraints and the
+changes below, each in ``flow/config_lp.mk`` or in the tools' make include
+with its reason (*Tools*). Every change answers a line of the power
+breakdown of release 1.2, and each was judged after the clock tree, with the
+same estimate, before a layout was routed (run 028).
+
+Where the power goes. On the workload run, at the typical corner of
+sign-off's power figure, base spare draws 33.0 mW and final spare 43.5 mW.
+The registers' clock pins and the SRAMs draw two thirds of it, and no layout
+moves them: a flop's clock pin costs the same at every slew that the tree
+can give it, and the SRAMs' energy follows their enables and pin values. The
+clock network drew 5.7 and 7.0 mW beside the pin load of its leaves. Its
+tree was 22 to 33 stages deep, with 1,049 and 1,071 buffers and inverters on
+``clk``, stages no more than 151 um apart and chains of up to 8 stages that
+balance the gated branches: the four clock gates drive their 1,216 registers
+over half the die, so the tree builder reaches them about 1.3 ns before the
+last register and pads the ungated branches to match. The final revision
+draws 10.5 mW more than base, and 9.7 mW of that is function: the verify
+read-back keeps the decoders' clock gate open 42% of the time against 11%,
+reads every checkpoint back out of the store SRAMs and moves the decoder
+logic. The remaining 0.8 mW is its deeper, more padded tree.
+
+The table gives the power budget by group before and after, in mW, from
+sign-off's power table on the workload run (``make power-breakdown``).
+
+.. list-table::
+   :header-rows: 1
+
+   * - group
+     - base spare (1.2)
+     - base-lp
+     - final spare (1.2)
+     - final-lp
+   * - clock network: tree cells and wires, clock gates
+     - 5.74
+     - 4.04
+     - 6.95
+     - 4.27
+   * - register clock pins
+     - 13.51
+     - 13.37
+     - 15.03
+     - 14.82
+   * - register internals
+     - 2.05
+     - 1.92
+     - 3.59
+     - 3.47
+   * - combinational logic with repair, hold and port buffers
+     - 2.62
+     - 2.40
+     - 3.95
+     - 3.73
+   * - SRAMs
+     - 9.04
+     - 9.04
+     - 13.95
+     - 13.95
+   * - leakage
+     - 0.03
+     - 0.03
+     - 0.03
+     - 0.03
+   * - total
+     - 32.99
+     - 30.81
+     - 43.49
+     - 40.28
+
+Clock tree. The tree's stages may stand up to 300 um apart in place of
+151 um, the sinks of a leaf cluster span at most 100 um, and the leaves aim
+at a slew of 0.18 ns at the slow corner in place of the library's 0.084 ns.
+That stays under sign-off's 150 ps at the typical corner. The tree has 11
+to 15 stages and 700 to 810 buffers on ``clk``, and the fanout limit of 8
+keeps about 500 leaves. The aim alone deepened the tree and the spacing
+alone added leaves, so both go together. The skew stays bounded at
+0.15 ns, and the SRAM clocks still move ahead of the register leaves.
+
+Placement and repair. The workload's ports are played through the netlist
+in global placement, repair and the tree, and each step prices power at 1%
+of area for 1% of power. Setup repair gives slack beyond the clock to area
+and power. The load rule of the grade on drivers of paths with less than
+0.5 ns of slack stays, so the worst paths keep strong drivers (the 1.0 final
+layout ran single-drive AOI gates at slews up to 1.65 ns on its worst path).
+The slew cap on every other data path of ``clk`` is eased from 0.75 to
+1.2 ns, since at 7.5 ns it added some 500 buffers for no path that needed
+them.
+
+Synthesis. Synthesis reads the same workload and prices the switching of
+its gates, with no clock gates beyond those of the RTL, at the same area.
+
+ECO. A macro output has no larger size, so the ECO on the routed database
+buffers a macro output over its load limit beside its pin: final-lp's first
+layout left an SRAM output on 79 fF against its 64 fF.
+
+What was tried and not kept: power priced at 2% and 3% of area (the
+registers lined up for their tree, no gain), a hold margin of 0.05 ns (115
+fewer hold buffers, 0.03 mW), placement blockages over the gcells at the
+macros' inner corners and macro edges moved onto the router's gcell grid
+(both against the overflow, neither lowered it), and six incremental passes
+of global routing in place of two (no change after the second).
+
+Result. Release 3.0 (run 028, commit of the flow ``16a8c15``): SIGNOFF PASS with
+``--record`` on both (028b, 028c). The workload run draws 30.81 mW (base-lp)
+and 40.28 mW (final-lp), 6.6% and 7.4% below release 1.2, against the
+target of 10%. The clock network fell by 30% and 39% (to 4.04 and
+4.27 mW), the logic with its buffers by 8% and 5%, and the registers' clock
+pins and the SRAMs, two thirds of the total, stayed. Three attempts missed
+the target, and it stands with its figures in ``tb/pending``. Setup +0.200
+and +0.548 ns at slow, hold +0.069 and +0.074 ns at fast, register skew of
+``clk`` at slow 0.193 and 0.220 ns, 4 and 6 tracks of overflow before
+detailed routing (the aim of none is not met either), static drop 0.171%
+and 0.138%, decap 1,058 and 1,036 pF.

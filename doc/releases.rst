@@ -6,8 +6,9 @@ the one flat block ``elgafar_cre``, and every revision keeps the outline of
 1656.48 x 1277.64 um, the pins, the pin order and the keep-out of the base.
 This guide gives each release with its figures, the run record that
 measured them and the commit they were measured at, newest first. The
-revisions delivered now are base 150 and final 150 of release 2.1 and, at
-133 MHz, base spare and final spare of release 1.2.
+revisions delivered now are base-lp and final-lp of release 3.0 at 133 MHz
+and base 150 and final 150 of release 2.1. Base spare and final spare of
+release 1.2 stay buildable and signed off.
 
 .. list-table::
    :header-rows: 1
@@ -17,6 +18,12 @@ revisions delivered now are base 150 and final 150 of release 2.1 and, at
      - clock
      - figures from
      - signed off from a clean checkout
+   * - 3.0
+     - base-lp, final-lp
+     - 133 MHz
+     - run 028b (base-lp) and run 028c (final-lp), flow of commit
+       ``16a8c15``
+     - not yet
    * - 2.1
      - base 150, final 150
      - 150 MHz
@@ -50,6 +57,34 @@ revisions delivered now are base 150 and final 150 of release 2.1 and, at
 Sign-off's own figures of each configuration are recorded in
 ``runs/signoff.csv``, and the record check of its sign-off holds a rebuilt
 layout to them.
+
+Release 3.0
+-----------
+
+Release 3.0 adds base-lp and final-lp for the 133 MHz slot. They carry the
+ECO 1 RTL, ``ID``, bench and patches unchanged and are synthesized, placed
+and routed anew for less power, in the outline, pins, pin order and
+keep-out of release 1.2, with islands of spare cells planned as in the
+150 MHz grade (*Elgafar-CRE implementation plan*, section Low-power
+revisions). Their figures are in the README's table, and the comparison
+with release 1.2 by power group, timing, tree, overflow, drop, decap and
+cells is in run 028.
+
+Both pass sign-off with ``--record`` (run 028b for base-lp, 028c for
+final-lp) and the own layout, simulation and view checks. With
+``--release``, final-lp failed only its mutant check, on mutant 18's proof
+(run 028d), and base-lp has not been run with it. The workload run
+draws 30.8 and 40.3 mW, 6.6% and 7.4% below release 1.2, which misses the
+release's target of 10% (``tb/pending``). Global routing leaves 4 and 6
+tracks above the adjusted capacity before detailed routing, against 541
+and 876 on the 1.0 layouts that release 1.2 keeps.
+
+.. image:: layout-base-lp.png
+   :width: 480
+   :alt: routed base-lp revision with its spare cells marked, run 028
+
+The picture shows the base-lp revision of run 028 with its 1,170 spare
+cells marked.
 
 Release 2.1
 -----------

@@ -93,3 +93,19 @@ run,commit,stage,wns_ns,tns_ns,hold_ns,overflow,drc,area_um2,utilization_pct,cel
 026-release-2.1-clean,58368d4,signoff,0.293,0.00,0.064,27,0,525583,49.1,29136,"final 150 from the same checkout, DEF equal to 025c: SIGNOFF PASS, record 23 of 23; make signoff over all eight: MAKE SIGNOFF FAIL, final ECO 1 and final spare failing only their mutant check (mutant 18's proof undecided with two sign-offs sharing the machine)"
 027a-make-signoff-lanes,4e2e25c,signoff,,,,,,,,,"make signoff over all eight from a clean checkout, final revisions in one lane and base revisions niced in another: final 1.0's mutant check failed (mutant 18's proof undecided, 83.3%); stopped before any verdict"
 027b-make-signoff,68a8b3b,signoff,0.293,0.00,0.064,27,0,525583,49.1,29136,"make signoff over all eight from the same clean checkout, final revisions signed off alone, base revisions two at a time: MAKE SIGNOFF PASS, every record check passing (figures: final 150; base 150 +0.510/+0.065, 1.0 to 1.2 as recorded)"
+028-t1,edce5e4,cts,,,,,,,,,"base-lp trial on the working tree: the 150 MHz grade flow at 7.5 ns; estimate after the tree 28.90 mW (clock 6.99, logic 3.86); release 1.2 base spare routed 28.70 by the same estimate"
+028-t2,edce5e4,cts,,,,,,,,,"base-lp trial on the working tree: stages up to 300 um apart; estimate after the tree 29.00 mW (clock 7.08, logic 3.85); release 1.2 base spare routed 28.70 by the same estimate"
+028-t3,edce5e4,cts,,,,,,,,,"base-lp trial on the working tree: workload power priced in placement repair and tree; estimate after the tree 29.10 mW (clock 7.54, logic 3.46); release 1.2 base spare routed 28.70 by the same estimate"
+028-t4,edce5e4,cts,,,,,,,,,"base-lp trial on the working tree: t3 with 0.18 ns register slew; estimate after the tree 27.50 mW (clock 6.11, logic 3.44); release 1.2 base spare routed 28.70 by the same estimate"
+028-t5,edce5e4,cts,,,,,,,,,"base-lp trial on the working tree: t4 with stages up to 300 um apart; estimate after the tree 27.00 mW (clock 5.49, logic 3.49); release 1.2 base spare routed 28.70 by the same estimate"
+028-t6,edce5e4,cts,,,,,,,,,"base-lp trial on the working tree: t5 without the pricing; estimate after the tree 27.60 mW (clock 5.72, logic 3.85); release 1.2 base spare routed 28.70 by the same estimate"
+028-t7,edce5e4,cts,,,,,,,,,"base-lp trial on the working tree: t5 with 100 um leaf clusters; estimate after the tree 26.70 mW (clock 5.26, logic 3.48); release 1.2 base spare routed 28.70 by the same estimate"
+028-t8,edce5e4,cts,,,,,,,,,"base-lp trial on the working tree: t7 without the tree rule; estimate after the tree 26.70 mW (clock 5.26, logic 3.48); release 1.2 base spare routed 28.70 by the same estimate"
+028-t9,edce5e4,cts,,,,,,,,,"base-lp trial on the working tree: t7 power at 2% of area; estimate after the tree 26.90 mW (clock 5.49, logic 3.37); release 1.2 base spare routed 28.70 by the same estimate"
+028-t10,edce5e4,cts,,,,,,,,,"base-lp trial on the working tree: t7 power at 3% of area; estimate after the tree 26.80 mW (clock 5.29, logic 3.52); release 1.2 base spare routed 28.70 by the same estimate"
+028-t11,edce5e4,cts,,,,,,,,,"base-lp trial on the working tree: t7 with the slew cap eased to 1.2 ns; estimate after the tree 26.70 mW (clock 5.35, logic 3.29); release 1.2 base spare routed 28.70 by the same estimate"
+028-t12,edce5e4,cts,,,,,,,,,"base-lp trial on the working tree: t11 with synthesis priced by switching; estimate after the tree 26.50 mW (clock 5.35, logic 3.08); release 1.2 base spare routed 28.70 by the same estimate"
+028a-first-layouts,edce5e4,signoff,,,,45,,,,,base-lp and final-lp on t7 settings with cells kept out of the macro corner gcells (overflow 45 and 6): sign-off power 30.70 and 40.68 mW; every check passed but final-lp mutants (mutant 18 undecided beside the other sign-off); stopped before DRC ended
+028b-base-lp,16a8c15,signoff,0.200,0.00,0.069,4,0,498113,46.5,28000,"base-lp SIGNOFF PASS with --record, 30 passed, power 30.81 mW (-6.6% against 1.2), register skew 0.193 ns, IR 0.171%; final-lp beside it failed electrical (SRAM output 78.8 fF) then, with the ECO buffer, the mutants (mutant 18 undecided)"
+028c-final-lp,16a8c15,signoff,0.548,0.00,0.074,6,0,505421,47.1,28519,"final-lp alone with all cores: mutants 83.3% (mutant 18 undecided), stopped; alone with 4 cores SIGNOFF PASS with --record, 30 passed, power 40.28 mW (-7.4% against 1.2), register skew 0.220 ns, IR 0.138%"
+028d-final-lp-release,16a8c15,signoff,0.548,0.00,0.074,6,0,505421,47.1,28519,"final-lp with --release alone with 4 cores: SIGNOFF FAIL on the mutants alone (83.3%, mutant 18 undecided), record 23 of 23 and every other check passing; base-lp not run with --release"

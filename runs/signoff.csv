@@ -57,6 +57,26 @@ elgafar_cre-base-eco1,setup_slack_ns,0.567092
 elgafar_cre-base-eco1,synth_cells,18836
 elgafar_cre-base-eco1,timed_endpoints,29334
 elgafar_cre-base-eco1,wire_length_um,2.40614e+06
+elgafar_cre-base-lp,bench_capture_cycles,261
+elgafar_cre-base-lp,bench_injections_after_cancel,0
+elgafar_cre-base-lp,bench_late_rollback_lost_samples,0
+elgafar_cre-base-lp,bench_log_samples_per_kcycle,280
+elgafar_cre-base-lp,bench_replay_gap_cycles,0
+elgafar_cre-base-lp,bench_restore_cycles,263
+elgafar_cre-base-lp,bench_upset_to_restore_cycles,8
+elgafar_cre-base-lp,cell_area_um2,498113
+elgafar_cre-base-lp,core_area_um2,2.05352e+06
+elgafar_cre-base-lp,die_area_um2,2.11639e+06
+elgafar_cre-base-lp,excepted_endpoints,6604
+elgafar_cre-base-lp,exceptions,20
+elgafar_cre-base-lp,hold_slack_ns,0.068692
+elgafar_cre-base-lp,max_delays_ns,7.5
+elgafar_cre-base-lp,period_ns,7.5
+elgafar_cre-base-lp,power_mw,30.8085
+elgafar_cre-base-lp,setup_slack_ns,0.199879
+elgafar_cre-base-lp,synth_cells,18621
+elgafar_cre-base-lp,timed_endpoints,29334
+elgafar_cre-base-lp,wire_length_um,2.37291e+06
 elgafar_cre-base-spare,bench_capture_cycles,261
 elgafar_cre-base-spare,bench_injections_after_cancel,0
 elgafar_cre-base-spare,bench_late_rollback_lost_samples,0
@@ -138,6 +158,27 @@ elgafar_cre-final-eco1,setup_slack_ns,0.233302
 elgafar_cre-final-eco1,synth_cells,19073
 elgafar_cre-final-eco1,timed_endpoints,29760
 elgafar_cre-final-eco1,wire_length_um,2.506e+06
+elgafar_cre-final-lp,bench_capture_cycles,261
+elgafar_cre-final-lp,bench_injections_after_cancel,0
+elgafar_cre-final-lp,bench_late_rollback_lost_samples,0
+elgafar_cre-final-lp,bench_log_samples_per_kcycle,259
+elgafar_cre-final-lp,bench_replay_gap_cycles,0
+elgafar_cre-final-lp,bench_restore_cycles,263
+elgafar_cre-final-lp,bench_upset_to_restore_cycles,8
+elgafar_cre-final-lp,bench_verify_cycles,264
+elgafar_cre-final-lp,cell_area_um2,505421
+elgafar_cre-final-lp,core_area_um2,2.05352e+06
+elgafar_cre-final-lp,die_area_um2,2.11639e+06
+elgafar_cre-final-lp,excepted_endpoints,6804
+elgafar_cre-final-lp,exceptions,20
+elgafar_cre-final-lp,hold_slack_ns,0.0744
+elgafar_cre-final-lp,max_delays_ns,7.5
+elgafar_cre-final-lp,period_ns,7.5
+elgafar_cre-final-lp,power_mw,40.2797
+elgafar_cre-final-lp,setup_slack_ns,0.548244
+elgafar_cre-final-lp,synth_cells,18840
+elgafar_cre-final-lp,timed_endpoints,29760
+elgafar_cre-final-lp,wire_length_um,2.42213e+06
 elgafar_cre-final-spare,bench_capture_cycles,261
 elgafar_cre-final-spare,bench_injections_after_cancel,0
 elgafar_cre-final-spare,bench_late_rollback_lost_samples,0
