@@ -46,7 +46,7 @@ rev-sources:
 
 .PHONY: synth floorplan place equivalence early floorplan-check bench model ci-flow \
     ci function function-eco1 function-spare function-150 unit model-test sim-checks cts grt route eco eco1 spare final gds layout-check \
-    picture picture-eco1 picture-spare power-breakdown spare-table floorplan-check-faults signoff signoff-rev signoff-verdict own-checks rev-sources compare-revisions views views-check \
+    picture picture-eco1 picture-spare power-breakdown mutant-proof mutant-proof-fault spare-table floorplan-check-faults signoff signoff-rev signoff-verdict own-checks rev-sources compare-revisions views views-check \
     path-classes grade-patch-check picture-grade
 
 # Synthesized netlist and its constraints
@@ -175,7 +175,7 @@ ci-flow-%:
 # five at a time 500 s (run 027).
 CI_JOBS ?= 5
 CI_CHECKS = function-final-150 function-final function-final-eco1 ci-flow-final-150 ci-flow-final-lp ci-flow-base \
-    function function-base-150 function-base-eco1 unit function-spare model-test
+    function function-base-150 function-base-eco1 unit function-spare model-test mutant-proof-fault
 ci:
 	for rev in $(FUNCTION_REVISIONS); do $(MAKE) --no-print-directory rev-sources REV=$$rev || exit 1; done
 	$(MAKE) -j$(CI_JOBS) --output-sync=recurse $(CI_CHECKS)
@@ -321,80 +321,112 @@ compare-revisions:
 	done; \
 	exit $$status
 
-# Every revision to GDS, the sign-off command on each, the own layout and
-# simulation checks, and the comparison of pins and keep-out with the
-# base. The 1.0 revisions are built first, since the ECO revisions start
-# from their routed databases. Outside CI. Each part runs even when an
-# earlier one fails.
+# Every revision to GDS, the sign-off command on each, the own checks, and
+# the comparison of pins and keep-out with the base. The 1.0 revisions are
+# built first, since the ECO revisions start from their routed databases.
+# Outside CI. Each part runs even when an earlier one fails.
 # Sign-off gives each mutant's equivalence proof a CPU limit of its own
-# (20 s, which the configurations' patience does not raise: run 028), and
-# the final revisions' mutant bar rests on one proof (mutant 18): in runs
-# 026, 027a and 028 it gave no answer while another sign-off shared the
-# machine. So the revisions in SIGNOFF_ALONE (the final revisions) are
-# signed off first, one at a time with nothing beside them; then the
-# others, SIGNOFF_JOBS at a time, while the own checks of the first ones
-# run at the lowest priority (SIGNOFF_NICE). Each revision keeps its own
-# log in the build folder, printed when all have finished.
+# (20 s) that the configurations' patience does not raise (run 028), and
+# the final revisions' mutant bar rests on the proof of mutant 18, which
+# takes 13 to 16 s of CPU on an idle machine and 26 s beside other work
+# (run 029). Signed off one at a time with nothing beside them, the ten
+# revisions would take over five hours. So that item stands in tb/pending
+# with a 'tool:' reason, make mutant-proof stands in for it, and every
+# revision is signed off in SIGNOFF_JOBS lanes of SIGNOFF_CORES cores, the
+# final revisions first, each followed by its own checks. A revision is
+# PASS on SIGNOFF PASS with its own checks passing, and OPEN on SIGNOFF
+# OPEN with them passing; make signoff ends in MAKE SIGNOFF PASS only when
+# every revision is PASS. Each revision keeps its own log in the build
+# folder, printed when all have finished.
 REVISIONS = base final base-eco1 final-eco1 base-spare final-spare base-150 final-150 base-lp final-lp
-SIGNOFF_ALONE ?= $(filter final%,$(REVISIONS))
-SIGNOFF_SHARED = $(filter-out $(SIGNOFF_ALONE),$(REVISIONS))
-SIGNOFF_JOBS ?= 2
-SIGNOFF_NICE ?= 19
+SIGNOFF_ORDER = $(filter final%,$(REVISIONS)) $(filter-out final%,$(REVISIONS))
+SIGNOFF_JOBS ?= 3
+SIGNOFF_CORES ?= 5
 SIGNOFF_LOG = $(BUILD)/make-signoff
 
 signoff:
-	@status=0; \
+	@status=0; open=""; \
 	for rev in $(REVISIONS); do \
 	    case $$rev in *-eco1) target=eco1 ;; *-spare) target=spare ;; *) target=gds ;; esac; \
 	    $(MAKE) --no-print-directory $$target REV=$$rev || status=1; \
 	done; \
-	rm -f $(SIGNOFF_LOG)-*.status $(SIGNOFF_LOG)-*.verdict $(SIGNOFF_LOG)-*.own; \
-	for rev in $(SIGNOFF_ALONE); do \
-	    $(MAKE) --no-print-directory signoff-verdict REV=$$rev > $(SIGNOFF_LOG)-$$rev.log 2>&1; \
-	    echo $$? > $(SIGNOFF_LOG)-$$rev.verdict; \
-	done; \
-	printf '%s\n' $(SIGNOFF_ALONE) | xargs -r -P 4 -I @rev@ sh -c \
-	    'nice -n $(SIGNOFF_NICE) $(MAKE) --no-print-directory own-checks REV=@rev@ >> $(SIGNOFF_LOG)-@rev@.log 2>&1; echo $$? > $(SIGNOFF_LOG)-@rev@.own' & \
-	printf '%s\n' $(SIGNOFF_SHARED) | xargs -r -P $(SIGNOFF_JOBS) -I @rev@ sh -c \
-	    '$(MAKE) --no-print-directory signoff-rev REV=@rev@ > $(SIGNOFF_LOG)-@rev@.log 2>&1; echo $$? > $(SIGNOFF_LOG)-@rev@.status'; \
-	wait; \
-	for rev in $(SIGNOFF_ALONE); do \
-	    if [ "$$(cat $(SIGNOFF_LOG)-$$rev.verdict 2>/dev/null)" = 0 ] && [ "$$(cat $(SIGNOFF_LOG)-$$rev.own 2>/dev/null)" = 0 ]; then \
-	        echo "MAKE SIGNOFF PASS ($$rev)" >> $(SIGNOFF_LOG)-$$rev.log; echo 0 > $(SIGNOFF_LOG)-$$rev.status; \
-	    else echo "MAKE SIGNOFF FAIL ($$rev)" >> $(SIGNOFF_LOG)-$$rev.log; echo 1 > $(SIGNOFF_LOG)-$$rev.status; fi; \
-	done; \
+	rm -f $(SIGNOFF_LOG)-*.status; \
+	printf '%s\n' $(SIGNOFF_ORDER) | xargs -r -P $(SIGNOFF_JOBS) -I @rev@ sh -c \
+	    '$(MAKE) --no-print-directory signoff-rev REV=@rev@ > $(SIGNOFF_LOG)-@rev@.log 2>&1'; \
 	for rev in $(REVISIONS); do \
 	    cat $(SIGNOFF_LOG)-$$rev.log; \
-	    [ "$$(cat $(SIGNOFF_LOG)-$$rev.status 2>/dev/null)" = 0 ] || status=1; \
+	    case "$$(cat $(SIGNOFF_LOG)-$$rev.status 2>/dev/null)" in \
+	        PASS) ;; \
+	        OPEN) open="$$open $$rev" ;; \
+	        *) status=1 ;; \
+	    esac; \
 	done; \
 	$(MAKE) --no-print-directory compare-revisions || status=1; \
-	if [ $$status -eq 0 ]; then echo "MAKE SIGNOFF PASS ($(REVISIONS))"; else echo "MAKE SIGNOFF FAIL"; fi; \
+	if [ $$status -ne 0 ]; then echo "MAKE SIGNOFF FAIL"; \
+	elif [ -n "$$open" ]; then echo "MAKE SIGNOFF OPEN (open:$$open; only items of tb/pending failed)"; \
+	else echo "MAKE SIGNOFF PASS ($(REVISIONS))"; fi; \
 	exit $$status
 
-# One revision: GDS and sign-off
+# One revision: GDS and sign-off, passing on SIGNOFF PASS only; the
+# verdict's line stays in build/signoff/full-REV.out
+SIGNOFF_OUT = $(BUILD)/signoff/full-$(REV).out
 signoff-verdict:
-	@status=0; \
-	$(MAKE) $(LAYOUT_TARGET) || status=1; \
-	signoff run $(SIGNOFF_CONFIG) --out $(BUILD)/signoff/full-$(REV) || status=1; \
-	exit $$status
+	@$(MAKE) $(LAYOUT_TARGET) || exit 1; \
+	signoff run $(SIGNOFF_CONFIG) -j $(SIGNOFF_CORES) --out $(BUILD)/signoff/full-$(REV) > $(SIGNOFF_OUT) 2>&1; \
+	cat $(SIGNOFF_OUT); \
+	grep -q '^SIGNOFF PASS' $(SIGNOFF_OUT)
 
-# One revision's own checks: layout, simulation and, on a grade, the bench
-# patch
+# One revision's own checks: layout, simulation, on a grade the bench
+# patch, and on a final revision the proof that stands in for mutant 18's
 own-checks:
 	@status=0; \
 	$(MAKE) layout-check || status=1; \
 	$(MAKE) sim-checks || status=1; \
 	if [ -n "$(GRADE)" ]; then $(MAKE) grade-patch-check || status=1; fi; \
+	case "$(REV)" in final*) $(MAKE) mutant-proof || status=1 ;; esac; \
 	if [ $$status -eq 0 ]; then echo "OWN CHECKS PASS ($(REV))"; else echo "OWN CHECKS FAIL ($(REV))"; fi; \
 	exit $$status
 
-# One revision: GDS, sign-off, own checks
+# Stand-in for sign-off's proof of mutant 18, which stays open in
+# tb/pending ('tool:'): the revision's RTL with the sequencer copy 1 reset
+# synchronizer's output stuck at 1, proved to give the same outputs as the
+# RTL as written, with a CPU limit of PROOF_CPU_LIMIT. mutant-proof-fault
+# runs the same proof on a stuck-at that changes an output (the ring
+# domain's reset synchronizer), which must end in PROOF DIFFERENT.
+PROOF_PATH = u_seq.u_copy1.u_reset_sync.rst_out_n
+PROOF_FAULT_PATH = u_ring_reset_sync.rst_out_n
+PROOF_BUILD = $(abspath $(BUILD))/proof/$(REV)
+PROOF_CPU_LIMIT ?= 1800
+PROOF_RUN = PROOF_CPU_LIMIT=$(PROOF_CPU_LIMIT) proof/run.sh --rtl $(REV_ROOT)/rtl --top elgafar_cre --value 1 --libs "$(LIBS_SLOW)"
+
+mutant-proof: $(REV_SOURCES)
+	$(PROOF_RUN) --path $(PROOF_PATH) --build $(PROOF_BUILD)/mutant
+
+mutant-proof-fault: $(REV_SOURCES)
+	@mkdir -p $(PROOF_BUILD); \
+	if $(PROOF_RUN) --path $(PROOF_FAULT_PATH) --build $(PROOF_BUILD)/fault > $(PROOF_BUILD)/fault.log 2>&1; then \
+	    cat $(PROOF_BUILD)/fault.log; echo "MUTANT PROOF FAULT MISSED: $(PROOF_FAULT_PATH) stuck at 1 was proved equivalent"; exit 1; \
+	fi; \
+	cat $(PROOF_BUILD)/fault.log; \
+	if grep -q '^PROOF DIFFERENT' $(PROOF_BUILD)/fault.log; then echo "MUTANT PROOF FAULT SEEN ($(PROOF_FAULT_PATH) stuck at 1)"; \
+	else echo "MUTANT PROOF FAULT MISSED: the proof did not end in PROOF DIFFERENT"; exit 1; fi
+
+# One revision: GDS, sign-off, own checks. PASS when sign-off says SIGNOFF
+# PASS and the own checks pass, OPEN when it says SIGNOFF OPEN and they
+# pass, FAIL otherwise, written to $(SIGNOFF_LOG)-REV.status
 signoff-rev:
-	@status=0; \
-	$(MAKE) signoff-verdict || status=1; \
-	$(MAKE) own-checks || status=1; \
-	if [ $$status -eq 0 ]; then echo "MAKE SIGNOFF PASS ($(REV))"; else echo "MAKE SIGNOFF FAIL ($(REV))"; fi; \
-	exit $$status
+	@rm -f $(SIGNOFF_OUT) $(SIGNOFF_LOG)-$(REV).status; \
+	$(MAKE) signoff-verdict; \
+	verdict=$$(grep '^SIGNOFF ' $(SIGNOFF_OUT) 2>/dev/null | tail -n 1 | cut -d' ' -f2); \
+	own=PASS; $(MAKE) own-checks || own=FAIL; \
+	case "$$verdict $$own" in \
+	    "PASS PASS") result=PASS ;; \
+	    "OPEN PASS") result=OPEN ;; \
+	    *) result=FAIL ;; \
+	esac; \
+	echo $$result > $(SIGNOFF_LOG)-$(REV).status; \
+	echo "MAKE SIGNOFF $$result ($(REV))"; \
+	[ $$result != FAIL ]
 
 # Hand-off views of the routed revision: GDS, netlists, LEF abstract,
 # parasitics and Liberty by corner, and constraints by mode. They are built

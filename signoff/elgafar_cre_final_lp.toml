@@ -1,6 +1,10 @@
 include = ["signoff/elgafar_cre.limits.toml", "signoff/elgafar_cre.common.toml", "signoff/elgafar_cre.modes.toml"]
 name = "elgafar_cre-$rev"
 design = "eco/final-lp.json"
+# Every check's time-out three times the default, for a block of this
+# size. A patience of 8 was tried (run 028): it does not raise the fixed
+# 20 s CPU limit of each mutant's equivalence proof. Mutant 18, on which
+# this revision's mutant bar rests, is open in tb/pending for that reason
 patience = 3
 
 [vars]
