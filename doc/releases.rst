@@ -72,8 +72,13 @@ cells is in run 028.
 
 Both pass sign-off with ``--record`` (run 028b for base-lp, 028c for
 final-lp) and the own layout, simulation and view checks. With
-``--release``, final-lp failed only its mutant check, on mutant 18's proof
-(run 028d), and base-lp has not been run with it. The workload run
+``--release``, base-lp passes (run 029a). Final-lp fails
+only its mutant check whenever the proof of mutant 18 runs out (runs 028d
+and 029c), every other check and the record check passing. The item
+stands in ``tb/pending`` with a reason that starts with 'tool:', since
+sign-off gives that proof a fixed 20 s of CPU time that patience does not
+raise, and ``make mutant-proof`` stands in for it (run 029). ``make
+signoff`` over all ten configurations has not run to its end (run 029e). The workload run
 draws 30.8 and 40.3 mW, 6.6% and 7.4% below release 1.2, which misses the
 release's target of 10% (``tb/pending``). Global routing leaves 4 and 6
 tracks above the adjusted capacity before detailed routing, against 541

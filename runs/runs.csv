@@ -109,3 +109,9 @@ run,commit,stage,wns_ns,tns_ns,hold_ns,overflow,drc,area_um2,utilization_pct,cel
 028b-base-lp,16a8c15,signoff,0.200,0.00,0.069,4,0,498113,46.5,28000,"base-lp SIGNOFF PASS with --record, 30 passed, power 30.81 mW (-6.6% against 1.2), register skew 0.193 ns, IR 0.171%; final-lp beside it failed electrical (SRAM output 78.8 fF) then, with the ECO buffer, the mutants (mutant 18 undecided)"
 028c-final-lp,16a8c15,signoff,0.548,0.00,0.074,6,0,505421,47.1,28519,"final-lp alone with all cores: mutants 83.3% (mutant 18 undecided), stopped; alone with 4 cores SIGNOFF PASS with --record, 30 passed, power 40.28 mW (-7.4% against 1.2), register skew 0.220 ns, IR 0.138%"
 028d-final-lp-release,16a8c15,signoff,0.548,0.00,0.074,6,0,505421,47.1,28519,"final-lp with --release alone with 4 cores: SIGNOFF FAIL on the mutants alone (83.3%, mutant 18 undecided), record 23 of 23 and every other check passing; base-lp not run with --release"
+029a-base-lp-release,ad425df,signoff,0.200,0.00,0.069,4,0,498113,46.5,28000,"base-lp with --release (-j 7, beside 029b): SIGNOFF PASS, 31 passed, record 22 of 22, mutants 90% and 85%, power 30.81 mW"
+029b-final-lp-mutants,ad425df,signoff,,,,,,,,,"final-lp --only mutants (-j 4, beside 029a): mutant 18 proved in 20 s, 86.7% and 85%; its proof model took 25.7 s of CPU at load 11 and 16.2 and 13.4 s idle, against sign-off's fixed 20 s"
+029c-final-lp-release,ad425df,signoff,0.548,0.00,0.074,6,0,505421,47.1,28519,"final-lp with --release alone (-j 5): SIGNOFF FAIL on the mutants alone (83.3%, mutant 18's proof ran out), 30 passed, record 23 of 23"
+029d-mutant-proof,cafeeae,proof,,,,,,,,,"own stuck-at proof standing in for mutant 18 ('tool:' row): PROOF EQUIVALENT on final-lp in 216 s; the ring reset synchronizer stuck at 1 gives PROOF DIFFERENT in 26 s"
+029e-make-signoff,cafeeae,signoff,,,,,,,,,"make signoff from a clean checkout in three lanes of five cores: eight older layouts built again in 43 min (six DEFs equal to run 027; base 150 and final 150 differ in the wires of 2 and 44 nets around their slew ECO, built at 8 threads against 7); final, final ECO 1, final spare SIGNOFF OPEN (mutants only, mutant 18's proof ran out, 83.3%), own checks and make mutant-proof passing, 75 to 79 min each; lock not applicable (checkout outside the locked files' folder); stopped at 01:59 in the second round, ten not reached"
+029f-final-lp-release-j2,413953c,signoff,,,,,,,,,"final-lp with --release alone with 2 cores: ten checks passed in 46 min, the mutant check not yet running; stopped at 02:45 before any verdict for the session's time"
