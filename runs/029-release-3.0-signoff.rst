@@ -179,7 +179,7 @@ over all ten configurations has therefore still not run to its end.
 
 ``signoff run signoff/elgafar_cre_final_lp.toml --release -j 2`` at
 ``413953c``, alone on the machine from 01:59:52. With 2 cores the checks
-before the mutants took longer than the session allowed: after 46 minutes
+before the mutants took longer than the time left: after 46 minutes
 lock, size, structure, equivalence, crossings, design, frozen, RTL, LVS and
 routing had passed and the mutant check had not begun its runs. The run
 was stopped at 02:45, before any verdict, to leave time to record and land

@@ -114,4 +114,4 @@ run,commit,stage,wns_ns,tns_ns,hold_ns,overflow,drc,area_um2,utilization_pct,cel
 029c-final-lp-release,ad425df,signoff,0.548,0.00,0.074,6,0,505421,47.1,28519,"final-lp with --release alone (-j 5): SIGNOFF FAIL on the mutants alone (83.3%, mutant 18's proof ran out), 30 passed, record 23 of 23"
 029d-mutant-proof,cafeeae,proof,,,,,,,,,"own stuck-at proof standing in for mutant 18 ('tool:' row): PROOF EQUIVALENT on final-lp in 216 s; the ring reset synchronizer stuck at 1 gives PROOF DIFFERENT in 26 s"
 029e-make-signoff,cafeeae,signoff,,,,,,,,,"make signoff from a clean checkout in three lanes of five cores: eight older layouts built again in 43 min (six DEFs equal to run 027; base 150 and final 150 differ in the wires of 2 and 44 nets around their slew ECO, built at 8 threads against 7); final, final ECO 1, final spare SIGNOFF OPEN (mutants only, mutant 18's proof ran out, 83.3%), own checks and make mutant-proof passing, 75 to 79 min each; lock not applicable (checkout outside the locked files' folder); stopped at 01:59 in the second round, ten not reached"
-029f-final-lp-release-j2,413953c,signoff,,,,,,,,,"final-lp with --release alone with 2 cores: ten checks passed in 46 min, the mutant check not yet running; stopped at 02:45 before any verdict for the session's time"
+029f-final-lp-release-j2,413953c,signoff,,,,,,,,,"final-lp with --release alone with 2 cores: ten checks passed in 46 min, the mutant check not yet running; stopped at 02:45 before any verdict, for lack of time"
