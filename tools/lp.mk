@@ -1,6 +1,7 @@
-# Low-power revisions of release 3.0
+# Low-power revisions of release 3.0, and the ECO 2 revisions laid out by
+# the same flow
 
-LP = $(if $(filter %-lp,$(REV)),lp)
+LP = $(if $(filter %-lp %-eco2,$(REV)),lp)
 
 ifneq ($(LP),)
 SDC = flow/elgafar_cre.sdc
