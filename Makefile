@@ -9,6 +9,7 @@ include tools/grade.mk
 include tools/eco1.mk
 include tools/spare.mk
 include tools/lp.mk
+include tools/eco2.mk
 
 # Revisions laid out anew, with spare islands planned before detailed
 # placement: the 150 MHz grade and the low-power revisions
@@ -29,6 +30,8 @@ SIGNOFF_CONFIG_base-150 = signoff/elgafar_cre_base_150.toml
 SIGNOFF_CONFIG_final-150 = signoff/elgafar_cre_final_150.toml
 SIGNOFF_CONFIG_base-lp = signoff/elgafar_cre_base_lp.toml
 SIGNOFF_CONFIG_final-lp = signoff/elgafar_cre_final_lp.toml
+SIGNOFF_CONFIG_base-eco2 = signoff/elgafar_cre_base_eco2.toml
+SIGNOFF_CONFIG_final-eco2 = signoff/elgafar_cre_final_eco2.toml
 SIGNOFF_CONFIG = $(SIGNOFF_CONFIG_$(REV))
 REV_PATCHES_final = final
 REV_PATCHES_base-eco1 = base-eco1
@@ -39,6 +42,8 @@ REV_PATCHES_base-150 = base-eco1 grade-bench
 REV_PATCHES_final-150 = final final-eco1 grade-bench
 REV_PATCHES_base-lp = base-eco1
 REV_PATCHES_final-lp = final final-eco1
+REV_PATCHES_base-eco2 = base-eco1 base-eco2
+REV_PATCHES_final-eco2 = final final-eco1 final-eco2
 REV_ROOT = $(if $(filter base,$(REV)),$(CURDIR),$(abspath $(BUILD))/$(REV)/src)
 
 rev-sources:
@@ -46,7 +51,7 @@ rev-sources:
 
 .PHONY: synth floorplan place equivalence early floorplan-check bench model ci-flow \
     ci function function-eco1 function-spare function-150 unit model-test sim-checks cts grt route eco eco1 spare final gds layout-check \
-    picture picture-eco1 picture-spare power-breakdown mutant-proof mutant-proof-fault spare-table floorplan-check-faults signoff signoff-rev signoff-verdict own-checks rev-sources compare-revisions views views-check \
+    picture picture-eco1 picture-spare power-breakdown mutant-proof mutant-proof-fault ring-enable ring-enable-fault spare-table floorplan-check-faults signoff signoff-rev signoff-verdict own-checks rev-sources compare-revisions views views-check \
     path-classes grade-patch-check picture-grade
 
 # Synthesized netlist and its constraints
@@ -132,8 +137,38 @@ sim-checks: $(REV_SOURCES)
 	XPROP_BUILD=$(SIM_BUILD)/xprop XPROP_NETLIST=$(abspath $(XPROP_NETLIST)) $(REV_ROOT)/tests/xprop/run.sh || status=1; \
 	UNIT_SIMULATOR=$(CURDIR)/tools/sim.sh UNIT_BUILD=$(SIM_BUILD)/unit $(REV_ROOT)/tests/unit/run.sh seq_reset || status=1; \
 	$(REV_ROOT)/tests/decoders/run.sh --build $(SIM_BUILD)/decoders || status=1; \
+	if [ -n "$(ECO2)" ]; then \
+	    RING_ENABLE_BUILD=$(SIM_BUILD)/ring_enable bash $(REV_ROOT)/tests/ring_enable/run.sh $(abspath $(XPROP_NETLIST)) || status=1; \
+	fi; \
 	if [ $$status -eq 0 ]; then echo "SIM CHECKS PASS ($(REV))"; else echo "SIM CHECKS FAIL ($(REV))"; fi; \
 	exit $$status
+
+# Ring write under an unknown core reset on the synthesized netlist of an
+# ECO 2 revision, and the same check on the ECO 1 netlist of base-lp, whose
+# ring enables the core reset clears at once, where it must fail
+RING_ENABLE_REV ?= base-eco2
+RING_ENABLE_FAULT_REV = base-lp
+
+RING_ENABLE_CHECK = bash $(abspath $(BUILD))/$(RING_ENABLE_REV)/src/tests/ring_enable/run.sh
+RING_ENABLE_FAULT_LOG = $(abspath $(BUILD))/simchecks/$(RING_ENABLE_FAULT_REV)/ring_enable.log
+
+ring-enable:
+	$(MAKE) --no-print-directory synth REV=$(RING_ENABLE_REV)
+	RING_ENABLE_BUILD=$(abspath $(BUILD))/simchecks/$(RING_ENABLE_REV)/ring_enable \
+	    $(RING_ENABLE_CHECK) $(abspath $(BUILD))/synth/$(RING_ENABLE_REV)/elgafar_cre.v
+
+# The fault counts as seen only when the check ran to its verdict and found
+# unknown ring register flops
+ring-enable-fault:
+	$(MAKE) --no-print-directory synth REV=$(RING_ENABLE_FAULT_REV)
+	$(MAKE) --no-print-directory rev-sources REV=$(RING_ENABLE_REV)
+	@mkdir -p $(dir $(RING_ENABLE_FAULT_LOG)); \
+	RING_ENABLE_BUILD=$(abspath $(BUILD))/simchecks/$(RING_ENABLE_FAULT_REV)/ring_enable \
+	    $(RING_ENABLE_CHECK) $(abspath $(BUILD))/synth/$(RING_ENABLE_FAULT_REV)/elgafar_cre.v > $(RING_ENABLE_FAULT_LOG) 2>&1; \
+	cat $(RING_ENABLE_FAULT_LOG); \
+	if grep -q '^RING ENABLE CHECK FAIL' $(RING_ENABLE_FAULT_LOG) && grep -q 'ring register flops unknown' $(RING_ENABLE_FAULT_LOG); then \
+	    echo "RING ENABLE FAULT SEEN (ECO 1 netlist of $(RING_ENABLE_FAULT_REV))"; \
+	else echo "RING ENABLE FAULT MISSED: no unknown ring register flop reported on the ECO 1 netlist of $(RING_ENABLE_FAULT_REV)"; exit 1; fi
 
 # Reference model self-test
 model-test:
@@ -145,7 +180,7 @@ function:
 
 # Lock, design description and testbench runs of one derived revision, on
 # its sources (written again only where their content changes)
-FUNCTION_REVISIONS = final base-eco1 final-eco1 base-150 final-150
+FUNCTION_REVISIONS = final base-eco1 final-eco1 base-150 final-150 base-eco2 final-eco2
 .PHONY: $(addprefix function-,$(FUNCTION_REVISIONS))
 $(addprefix function-,$(FUNCTION_REVISIONS)):
 	$(MAKE) --no-print-directory rev-sources REV=$(@:function-%=%)
@@ -174,8 +209,9 @@ ci-flow-%:
 # on one compiler or simulator process: one at a time took 1,684 s and
 # five at a time 500 s (run 027).
 CI_JOBS ?= 5
-CI_CHECKS = function-final-150 function-final function-final-eco1 ci-flow-final-150 ci-flow-final-lp ci-flow-base \
-    function function-base-150 function-base-eco1 unit function-spare model-test mutant-proof-fault
+CI_CHECKS = function-final-150 function-final function-final-eco1 function-final-eco2 ci-flow-final-150 ci-flow-final-lp ci-flow-base \
+    function function-base-150 function-base-eco1 function-base-eco2 unit function-spare model-test mutant-proof-fault \
+    ring-enable ring-enable-fault
 ci:
 	for rev in $(FUNCTION_REVISIONS); do $(MAKE) --no-print-directory rev-sources REV=$$rev || exit 1; done
 	$(MAKE) -j$(CI_JOBS) --output-sync=recurse $(CI_CHECKS)
@@ -310,7 +346,7 @@ grade-patch-check:
 
 # Die, pins and keep-out of every other revision against the base
 REVISION_RESULTS = $(BUILD)/orfs/results/ihp-sg13g2/elgafar_cre
-COMPARED_REVISIONS = final base-eco1 final-eco1 base-spare final-spare base-150 final-150 base-lp final-lp
+COMPARED_REVISIONS = final base-eco1 final-eco1 base-spare final-spare base-150 final-150 base-lp final-lp base-eco2 final-eco2
 
 compare-revisions:
 	@status=0; \
@@ -338,7 +374,7 @@ compare-revisions:
 # OPEN with them passing; make signoff ends in MAKE SIGNOFF PASS only when
 # every revision is PASS. Each revision keeps its own log in the build
 # folder, printed when all have finished.
-REVISIONS = base final base-eco1 final-eco1 base-spare final-spare base-150 final-150 base-lp final-lp
+REVISIONS = base final base-eco1 final-eco1 base-spare final-spare base-150 final-150 base-lp final-lp base-eco2 final-eco2
 SIGNOFF_ORDER = $(filter final%,$(REVISIONS)) $(filter-out final%,$(REVISIONS))
 SIGNOFF_JOBS ?= 3
 SIGNOFF_CORES ?= 5

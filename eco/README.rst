@@ -126,3 +126,34 @@ without the period rule.
 
 To change the patch, edit a copy of the ECO 1 sources and write it again
 with ``diff -ru``, as for the patches above.
+
+ECO 2 (release 3.1)
+-------------------
+
+The ECO 2 revisions repair three faults of the ECO 1 RTL (interface
+document, section Revisions). ``base-eco2.patch`` applies to the base
+ECO 1 sources, and ``final-eco2.patch`` to the final ECO 1 sources (after
+``final.patch`` and ``final-eco1.patch``). ``make gds REV=base-eco2`` and
+``REV=final-eco2`` synthesize, place and route them anew with the flow and
+settings of the low-power revisions and the constraints of
+``flow/elgafar_cre_eco2.sdc``. ``base-eco2.json`` and ``final-eco2.json``
+are their design descriptions for ``signoff/elgafar_cre_base_eco2.toml``
+and ``signoff/elgafar_cre_final_eco2.toml``, which include the ECO 2
+crossings (``signoff/elgafar_cre_eco2.common.toml``) and modes.
+
+.. list-table::
+   :header-rows: 1
+
+   * - files
+     - change
+   * - ``rtl/elgafar_cre.v``, ``rtl/cre_status.v``
+     - the restore's mark and ``STATUS.fail_marked`` take the overwrite of the committed epoch in the rollback's decision cycle
+   * - ``rtl/cre_ring_cdc.v``
+     - the core-ready flag enters the ring domain through a two-flop synchronizer that only the ring reset clears; the first status handshake after a ring reset is acknowledged without loading its snapshot
+   * - ``rtl/cre_ring.v``
+     - the status registers read 0 after a ring reset until the first snapshot; ``ID`` ``0x4352_0201`` (base) or ``0x4352_0202`` (final)
+   * - ``tb/``
+     - the ``overflow``, ``resetframes`` and ``statusreset`` runs (``tb/eco2_runs.svh``), chained after ``log``, ``reset`` and ``ringreset``; the ring monitor's ECO 2 rules for frames after ``rst_n`` falls; ``+revision`` for the ECO 2 ``ID`` (the default) and ``+any_id``; the runs table
+   * - ``tests/ring_enable/``
+     - the four-state check of a ring write under an unknown core reset, on the synthesized netlist (``make ring-enable``, and ``make ring-enable-fault`` on the ECO 1 netlist of base-lp, where it must fail)
+
