@@ -13,7 +13,9 @@ rule, so its plan was reviewed the same way and produced F1 to F7, which
 the final revision's testbench runs cover. The ECO 1 revisions of release
 1.1 fix two faults that this review found in the released 1.0 revisions,
 and their changes to the ring interface were worked through the same way,
-giving E1 to E4, which both ECO 1 benches cover. For each row the table gives the
+giving E1 to E4, which both ECO 1 benches cover. The ECO 2 revisions of
+release 3.1 repair three faults found in the ECO 1 RTL, G1 to G3, which
+both ECO 2 benches and an own four-state check cover. For each row the table gives the
 test or run that must cover it. The testbench runs are named by their ``test`` value, and the
 protocol models by their file in ``model/murphi``.
 
@@ -266,6 +268,38 @@ protocol models by their file in ``model/murphi``.
        reset image arrives (within 16 ``ring_clk`` periods).
      - ``test=errors +then=cancel`` (armed injection across a ring reset and across a
        core reset)
+   * - G1
+     - A sample taken at the upset edge that overflows a full log reaches
+       neither the rollback decision nor its status: the rollback restores
+       with no error and replays the overwriting sample in place of the one
+       it overwrote (every revision before ECO 2).
+     - high
+     - The decision and ``STATUS.fail_marked`` take that cycle's overwrite
+       with the marks, so the restore fails from beat 0 (interface, section
+       Log and checkpoint request).
+     - ``test=log +then=overflow`` (the overflowing sample one edge before,
+       at and one edge after the upset, for a first rollback and a restart)
+   * - G2
+     - A core reset clears the ring synchronizer that enables every ring
+       register asynchronously, so a write sampled as ``rst_n`` falls can
+       leave a register partly written with a response bit that need not
+       match (every revision before ECO 2).
+     - medium
+     - The core-ready flag reaches the ring through a two-flop synchronizer
+       that only the ring reset clears. Frames at the first two
+       ``ring_clk`` edges after ``rst_n`` falls are answered, one at the
+       third may be (interface, section Register ring).
+     - ``test=reset +then=resetframes``, ``make ring-enable`` (four-state
+       netlist simulation with ``rst_n`` unknown at the write's edge)
+   * - G3
+     - After a ring reset, status reads return the snapshot that the core
+       took before the reset, as old as the reset was long (every revision
+       before ECO 2).
+     - low
+     - The status registers read 0 after a ring reset until the first
+       snapshot taken after it, and the first handshake after the reset is
+       acknowledged without loading its snapshot.
+     - ``test=ringreset +then=statusreset``
 
 The protocol models also found cases in the interface rules themselves. They
 are listed with their decisions in the models' README (section Design

@@ -342,16 +342,19 @@ What happens then depends on what is committed:
 1 with beat 255. Each beat carries the committed epoch's word ``k`` of both
 lanes, with every single and double bit error corrected.
 
-An upset discards the checkpoint in progress, also when no epoch is
-committed (it is then counted as an upset with no epoch): an upset sampled at
-edge ``U`` discards a checkpoint whose beat 0 was accepted at or before
-``U + 1`` and whose commit edge ``C`` is at or after ``U + 1``, and the older
-committed epoch is restored. A beat 0 accepted at ``U + 1``, where ready may
-still be 1, starts a checkpoint that is discarded at once and counted as
-discarded. With ``C <= U`` the new epoch is committed and is the one
-restored. Ready is 0 from edge ``U + 2`` on, and no capture beat is accepted
-after edge ``U + 1``. When nothing is restored (no committed epoch), ready is
-1 again at most four cycles after ``U + 2``.
+An upset discards the checkpoint in progress, also when no epoch is committed
+(it is then counted as an upset with no epoch): an upset sampled at edge ``U``
+discards a checkpoint whose beat 0 was accepted at or before ``U + 1`` and
+whose commit edge ``C`` is at or after ``U + 1``, and the older committed
+epoch is restored. A beat 0 accepted at ``U + 1``, where ready may still be 1,
+starts a checkpoint that is discarded at once and counted as discarded. With
+``C <= U`` the new epoch is committed and is the one restored. Ready is 0 from
+edge ``U + 2`` on, and no capture beat is accepted after edge ``U + 1``. When
+nothing is restored (no committed epoch), ready is 1 again at most four cycles
+after ``U + 2``. With no committed epoch and no checkpoint in progress, an
+upset leaves ``acc_cap_ready`` as it is. A beat accepted at ``U + 1``, or in
+the cycle in which an abort reaches the core, is not written and uses up no
+injection.
 
 A rising edge of ``upset`` during a restore or a replay restarts the rollback
 from beat 0 with the same timing. A restore beat sampled at the same edge as
@@ -362,13 +365,13 @@ is presented from edge ``U + 3`` until the new beat 0 at ``U + 8``.
 fault, for an uncorrectable word (three bad bits), for a segment whose
 recomputed CRC-32 differs from its record, and for an uncorrectable segment
 record, which counts as a CRC fault of its segment. For a CRC fault the beat
-is the segment's last beat. The header record is not read on restore: the
-sequencer holds the start pointer and the marks. The error stays 1
-until the next ``acc_rollback`` pulse (it is 0 at the edge where that pulse is
-sampled) or a core reset, also when it rises after the last beat. The
-accelerator must act on it during replay too. A failed rollback, by either
-error output, marks the committed epoch not restorable and raises
-``acc_ckpt_request``.
+is the segment's last beat. Restore and verify compare only the CRC field of a
+segment record. The header record is not read on restore: the sequencer holds
+the start pointer and the marks. The error stays 1 until the next
+``acc_rollback`` pulse (it is 0 at the edge where that pulse is sampled) or a
+core reset, also when it rises after the last beat. The accelerator must act
+on it during replay too. A failed rollback, by either error output, marks the
+committed epoch not restorable and raises ``acc_ckpt_request``.
 
 Replay and live samples
 -----------------------
@@ -392,14 +395,15 @@ holds no sample when the restore ends, delivery goes straight back to live.
 
 An uncorrectable log entry (two bad bits) is delivered with
 ``acc_sample_error`` 1, ends the replay, and marks the rollback failed on the
-ring. A single bad bit is corrected and counted. After a failed rollback,
-whether by ``acc_restore_error`` or ``acc_sample_error``, the engine delivers
-no more replayed samples; at most two replayed samples follow a late
+ring. ``acc_restore_error`` stays 0 when ``acc_sample_error`` ends the replay.
+A single bad bit is corrected and counted. After a failed rollback, whether by
+``acc_restore_error`` or ``acc_sample_error``, the engine delivers no more
+replayed samples; at most two replayed samples follow a late
 ``acc_restore_error``. Let ``X`` be the edge at which the error output is
-first sampled high and ``L`` the edge of the last restore beat. A sample
-with ``fe_valid`` at edge ``F`` and ``F + 2 > max(X, L)`` is delivered live
-at ``F + 2``; the samples between that were not replayed are not delivered.
-Ready stays 0 until ``max(X, L) + 1``.
+first sampled high and ``L`` the edge of the last restore beat. A sample with
+``fe_valid`` at edge ``F`` and ``F + 2 > max(X, L)`` is delivered live at ``F
++ 2``; the samples between that were not replayed are not delivered. Ready
+stays 0 until ``max(X, L) + 1``.
 
 Time tag. The engine counts samples with a 9-bit wrapping counter. The first
 sample after a core reset loads it from ``fe_tag``. Every later sample is
@@ -413,20 +417,32 @@ Log and checkpoint request
 --------------------------
 
 The log holds 512 entries. Its fill is the number of samples delivered or
-logged since the committed epoch's snapshot point. With a committed epoch and
-a full log, the next sample overwrites the oldest entry and marks the
-committed epoch not replayable (``STATUS.log_overflow``). A checkpoint in
-progress is marked the same way only if the overwritten entry is its own
-first sample, with or without a committed epoch, and the mark is carried
-through its commit. With no committed epoch and no such mark, a full log
-simply overwrites its oldest entry. An overflow while a
-rollback from the committed epoch is in progress fails it:
-``acc_restore_error`` rises within two cycles and the replay stops.
+logged since the committed epoch's snapshot point. A sample counts in the fill
+from the edge after the one that takes it. With a committed epoch and a full
+log, the next sample overwrites the oldest entry and marks the committed epoch
+not replayable (``STATUS.log_overflow``). A checkpoint in progress is marked
+the same way only if the overwritten entry is its own first sample, with or
+without a committed epoch, and the mark is carried through its commit. With no
+committed epoch and no such mark, a full log simply overwrites its oldest
+entry. An overflow while a rollback from the committed epoch is in progress
+fails it: ``acc_restore_error`` rises within two cycles and the replay stops.
+An overflow within two cycles of the replay's catch-up may fail the rollback
+or only mark the epoch. No sample is lost either way.
 
-``acc_ckpt_request`` follows these conditions within 16 cycles. It is 1
-while the core is out of reset and any of these holds: no epoch is committed, the committed epoch is not restorable or not
-replayable, the log fill has reached ``FILL_LEVEL``, or (final revision) the
-checkpoint has failed its verify since the last commit or core reset.
+In the ECO 2 revisions, a sample taken at or before the upset edge ``U``
+that overflows the log marks the epoch before the decision: the restore
+runs with ``acc_restore_error`` from beat 0 and ``STATUS.fail_marked``, also
+when the upset restarts a rollback in progress. A later overflow fails the
+rollback as an overflow in progress. Earlier revisions miss the overflow by
+a sample taken at ``U`` itself (section Revisions).
+
+``acc_ckpt_request`` follows these conditions within 16 cycles. It is 1 while
+the core is out of reset and any of these holds: no epoch is committed, the
+committed epoch is not restorable or not replayable, the log fill has reached
+``FILL_LEVEL``, or (final revision) the checkpoint has failed its verify since
+the last commit or core reset. Since a sample counts from the edge after the
+one that takes it, ``acc_ckpt_request`` can be 0 for one cycle at a commit
+before the new epoch's fill raises it.
 
 Scrubbing
 ---------
@@ -459,7 +475,7 @@ Conflicts
    * - a checkpoint start during a restore or replay
      - not possible: ready is 0
    * - a ring write while the core is in reset
-     - not accepted: the frame is forwarded with the response bit 0 and no register changes
+     - not accepted: the frame is forwarded with the response bit 0 and no register changes. In the ECO 2 revisions a write sampled at the first two ``ring_clk`` edges after ``rst_n`` falls is accepted, one at the third edge may be, and an accepted write reaches the core with the reload (section Register ring)
    * - a ring read of status while a counter moves
      - the value comes from one core cycle, at most 16 ``ring_clk`` periods old
    * - a second upset during a restore or replay
@@ -482,6 +498,15 @@ a read of an unlisted one, is answered with response 1 and changes nothing;
 an unlisted register reads 0. While the core is in reset, or its control
 image has not been reloaded since, frames for the engine are forwarded with
 response 0.
+
+The ring learns of a core reset through a two-flop synchronizer of
+``ring_clk`` in the ECO 2 revisions. Frames for the engine that are sampled
+at the first two ``ring_clk`` edges after ``rst_n`` falls are still
+answered, one at the third edge may be, and from the fourth edge on they get
+response 0. A write answered then is stored whole and reaches the core with
+the reload. In earlier revisions the core reset clears the ring's enables
+at once, so a write sampled as ``rst_n`` falls can be stored in part
+(section Revisions).
 
 A write reaches the core at most 16 ``ring_clk`` periods after its frame.
 
@@ -579,18 +604,22 @@ A write reaches the core at most 16 ``ring_clk`` periods after its frame.
      - 0
      - final revision: bits 15:0 verify mismatches; 0 in the base revision
 
+Bits outside a register's fields read 0 and are ignored on write.
+
 ``STATUS`` bits: 0 ``committed``, 1 ``epoch`` (which store holds the committed
 epoch), 2 ``not_restorable``, 3 ``log_overflow``, 6:4 ``state`` (0 idle, 1
 capture, 2 verify, 3 restore, 4 replay), 7 ``rollback_failed``, 8
 ``fail_store`` (uncorrectable word), 9 ``fail_crc``, 10 ``fail_log``
 (uncorrectable log entry), 11 ``fail_marked`` (epoch was already marked), 12
-``upset_no_epoch``, 13 ``tag_mismatch``, 14 ``scrub_fail``, 15
-``verify_fail`` (final revision), 16 ``inject_done``. Flags are sticky until
-``COMMAND`` bit 1 or a core reset; ``committed``, ``epoch``,
-``not_restorable``, ``log_overflow`` and ``state`` follow the design. Counters
-saturate at all ones. Store counters count lane words (a beat with both
-lanes corrected counts two). Epoch sequence numbers start at 1 after a core
-reset and rise by one at each commit.
+``upset_no_epoch``, 13 ``tag_mismatch``, 14 ``scrub_fail``, 15 ``verify_fail``
+(final revision), 16 ``inject_done``. Flags are sticky until ``COMMAND`` bit 1
+or a core reset; ``committed``, ``epoch``, ``not_restorable``,
+``log_overflow`` and ``state`` follow the design. ``state`` reads 4 from a few
+cycles before the last restore beat until the rollback ends, also when no
+sample is replayed. An overflow during a rollback sets ``rollback_failed``
+alone. Counters saturate at all ones. Store counters count lane words (a beat
+with both lanes corrected counts two). Epoch sequence numbers start at 1 after
+a core reset and rise by one at each commit.
 
 Error injection. Writing ``INJECT`` with ``arm`` 1 arms one injection, which
 the core applies to the next matching write after the write arrives, then sets
@@ -659,9 +688,9 @@ periods), so that the handshake between the domains is cleared.
    * - reset
      - effect
    * - ``rst_n`` alone
-     - The core returns to idle with no committed epoch, an empty log and cleared counters and flags. All core outputs are 0 during reset (``acc_cap_ready``, every valid, ``acc_rollback``, ``acc_restore_error`` and ``acc_ckpt_request``). Samples and upsets during reset are ignored. After release the core reloads the whole control image from the ring; ``acc_cap_ready`` rises once that has arrived, and ``acc_ckpt_request`` rises as soon as the core is out of reset. Ring frames for the engine get response 0 until the reload is done. The ring registers keep their values.
+     - The core returns to idle with no committed epoch, an empty log and cleared counters and flags. All core outputs are 0 during reset (``acc_cap_ready``, every valid, ``acc_rollback``, ``acc_restore_error`` and ``acc_ckpt_request``). Samples and upsets during reset are ignored. After release the core reloads the whole control image from the ring; ``acc_cap_ready`` rises once that has arrived, and ``acc_ckpt_request`` rises as soon as the core is out of reset. Ring frames for the engine get response 0 until the reload is done (section Register ring gives the first edges after ``rst_n`` falls). The reload takes at most 16 ``ring_clk`` periods from the release. The ring registers keep their values.
    * - ``ring_rst_n`` alone
-     - The ring registers return to their reset values, ``ring_out_valid`` is 0, and frames are dropped until the ring is out of reset. The core keeps running with the control image it has and receives the reset image within 16 ``ring_clk`` periods. In the ECO 1 revisions the reset image cancels an armed injection. A status snapshot in flight is lost.
+     - The ring registers return to their reset values, ``ring_out_valid`` is 0, and frames are dropped until the ring is out of reset. The core keeps running with the control image it has and receives the reset image within 16 ``ring_clk`` periods. In the ECO 1 revisions the reset image cancels an armed injection. A write whose transfer a ring reset cuts may not reach the core, and the reset image follows. A status snapshot in flight is lost. In the ECO 2 revisions the status registers (``0x10`` to ``0x17``) read 0 from the release until the first snapshot taken after it arrives, within 12 ``ring_clk`` periods of the release. In earlier revisions the first reads after the release can return the snapshot taken before the reset.
    * - both
      - both of the above
 
@@ -671,12 +700,30 @@ flops directly. It is 0 in functional use.
 Revisions
 ---------
 
-Four revisions share the ports, pins and outline. The final revision adds
+Six revisions share the ports, pins and outline. The final revision adds
 verify before commit (section Verify before commit) to the base revision.
 Each ECO 1 revision is its 1.0 revision with two fixes: ``INJECT`` with
 ``arm`` 0 cancels an armed injection (section Register ring), and the base
 revision's ``FILL_LEVEL`` resets to 242, the most at which a rollback late in
-a checkpoint still replays in full. Software tells them apart by ``ID``.
+a checkpoint still replays in full with two decoders. With
+``RESTORE_DECODERS`` 1, program ``FILL_LEVEL`` to 179 or less. Each ECO 2
+revision is its ECO 1 revision with three repairs:
+
+* A sample taken at the upset edge that overflows the log fails the rollback
+  from beat 0 with ``STATUS.fail_marked`` (section Log and checkpoint
+  request). Earlier revisions start that rollback as if the epoch were
+  intact, replay the overwriting sample in place of the one it overwrote and
+  report no error.
+* Every enable of a ring register comes from a ``ring_clk`` flop that the
+  core reset does not clear, so a ring write is taken whole or not at all
+  when ``rst_n`` falls (section Register ring). In earlier revisions a write
+  sampled as ``rst_n`` falls can leave a register partly written, with a
+  response bit that need not match.
+* After a ring reset the status registers read 0 until a snapshot taken after
+  the release arrives (section Resets). In earlier revisions the first reads
+  return the snapshot taken before the reset.
+
+Software tells the revisions apart by ``ID``.
 
 .. list-table::
    :header-rows: 1
@@ -706,6 +753,16 @@ a checkpoint still replays in full. Software tells them apart by ``ID``.
      - ``0x0B0`` (176)
      - cancels
      - yes
+   * - base ECO 2
+     - ``0x4352_0201``
+     - ``0x0F2`` (242)
+     - cancels
+     - no
+   * - final ECO 2
+     - ``0x4352_0202``
+     - ``0x0B0`` (176)
+     - cancels
+     - yes
 
 The spare revisions of release 1.2 (base spare and final spare) add only
 unconnected spare cells to base ECO 1 and final ECO 1. They read the same
@@ -721,7 +778,13 @@ revision, and only the part number of the chip tells them apart. The
 frame reaches the core are unchanged; at 150 MHz a control transfer takes
 the same six ``ring_clk`` periods.
 
-Software that needs the cancel checks that ``ID`` bits 15:8 are 1 or more.
+The low-power revisions of release 3.0 (base-lp and final-lp) are base ECO 1
+and final ECO 1 laid out anew at 133 MHz for less power, and read their
+``ID``. Base ECO 2 and final ECO 2 (release 3.1) are laid out by the same
+flow.
+
+Software that needs the cancel checks that ``ID`` bits 15:8 are 1 or more,
+and software that needs the repairs of ECO 2 checks that they are 2 or more.
 On a 1.0 revision it cancels an armed injection with a core reset. On base
 1.0, program ``FILL_LEVEL`` to 242 or less before relying on full replay of a
 late rollback.

@@ -198,7 +198,8 @@ one sample in four the fill reaches ``FILL_LEVEL`` about ``4 x FILL_LEVEL``
 cycles after the snapshot, and the accelerator takes the next snapshot some
 ``r`` cycles after the request, so ``P`` is about ``4 x FILL_LEVEL + r``.
 With ``r`` up to 40 cycles a full replay needs ``FILL_LEVEL`` of at most 242
-in the base revision and 176 in the final one. The final revision's reset
+in the base revision and 176 in the final one, with two decoders. With
+``RESTORE_DECODERS`` 1, program ``FILL_LEVEL`` to 179 or less. The final revision's reset
 value is therefore 176 (``0x0B0``), and the base ECO 1 revision's is 242
 (``0x0F2``). Base 1.0 kept its frozen reset value of 384, at which the log
 still holds every sample up to the commit (384 + 65 entries) but a rollback
