@@ -378,17 +378,21 @@ REVISIONS = base final base-eco1 final-eco1 base-spare final-spare base-150 fina
 SIGNOFF_ORDER = $(filter final%,$(REVISIONS)) $(filter-out final%,$(REVISIONS))
 SIGNOFF_JOBS ?= 3
 SIGNOFF_CORES ?= 5
+# The router's repair follows the thread count, so the layouts are built
+# at the count of the recorded ones (7). Base-lp, recorded at 4 in run
+# 028, gave the same figures at 7 in run 030.
+SIGNOFF_THREADS ?= 7
 SIGNOFF_LOG = $(BUILD)/make-signoff
 
 signoff:
 	@status=0; open=""; \
 	for rev in $(REVISIONS); do \
 	    case $$rev in *-eco1) target=eco1 ;; *-spare) target=spare ;; *) target=gds ;; esac; \
-	    $(MAKE) --no-print-directory $$target REV=$$rev || status=1; \
+	    $(MAKE) --no-print-directory $$target REV=$$rev THREADS=$(SIGNOFF_THREADS) || status=1; \
 	done; \
 	rm -f $(SIGNOFF_LOG)-*.status; \
 	printf '%s\n' $(SIGNOFF_ORDER) | xargs -r -P $(SIGNOFF_JOBS) -I @rev@ sh -c \
-	    '$(MAKE) --no-print-directory signoff-rev REV=@rev@ > $(SIGNOFF_LOG)-@rev@.log 2>&1'; \
+	    '$(MAKE) --no-print-directory signoff-rev REV=@rev@ THREADS=$(SIGNOFF_THREADS) > $(SIGNOFF_LOG)-@rev@.log 2>&1'; \
 	for rev in $(REVISIONS); do \
 	    cat $(SIGNOFF_LOG)-$$rev.log; \
 	    case "$$(cat $(SIGNOFF_LOG)-$$rev.status 2>/dev/null)" in \
