@@ -115,3 +115,11 @@ run,commit,stage,wns_ns,tns_ns,hold_ns,overflow,drc,area_um2,utilization_pct,cel
 029d-mutant-proof,cafeeae,proof,,,,,,,,,"own stuck-at proof standing in for mutant 18 ('tool:' row): PROOF EQUIVALENT on final-lp in 216 s; the ring reset synchronizer stuck at 1 gives PROOF DIFFERENT in 26 s"
 029e-make-signoff,cafeeae,signoff,,,,,,,,,"make signoff from a clean checkout in three lanes of five cores: eight older layouts built again in 43 min (six DEFs equal to run 027; base 150 and final 150 differ in the wires of 2 and 44 nets around their slew ECO, built at 8 threads against 7); final, final ECO 1, final spare SIGNOFF OPEN (mutants only, mutant 18's proof ran out, 83.3%), own checks and make mutant-proof passing, 75 to 79 min each; lock not applicable (checkout outside the locked files' folder); stopped at 01:59 in the second round, ten not reached"
 029f-final-lp-release-j2,413953c,signoff,,,,,,,,,"final-lp with --release alone with 2 cores: ten checks passed in 46 min, the mutant check not yet running; stopped at 02:45 before any verdict, for lack of time"
+030a-status-reset,0bf7164,grt,-0.012,,,79,0,,,,"base-eco2 first version on the working tree, status cleared by the ring reset: overflow 8 after the first global route, 79 before detailed routing (final-eco2 36); sign-off setup -0.012 ns on one path; replaced by one status_valid flag, which left 30 tracks in a scratch build"
+030b-core-ready-clear,0bf7164,bench,,,,,,,,,"core-ready synchronizer cleared by the ring's synchronized reset: a loaded core answered response 0 for two frames after a ring reset (ECO 2 bench, errors and ringreset); cleared by the ring reset pin instead"
+030d-base-eco2,f6bada9,signoff,0.242,0.00,0.038,33,0,498278,46.5,27920,"base-eco2 SIGNOFF PASS with --record, 30 passed, power 30.62 mW, IR 0.135%, register skew 0.162 ns, mutants 93.3% and 85%"
+030e-final-eco2,f6bada9,signoff,0.046,0.00,0.073,10,0,508812,47.4,28622,"final-eco2 SIGNOFF PASS with --record, 30 passed, power 40.44 mW, IR 0.158%, register skew 0.204 ns, mutants 86.7% and 85% (mutant 18 proved)"
+030f-eco1-faults,f6bada9,bench,,,,,,,,,"ECO 2 runs on the base ECO 1 RTL: overflow, resetframes and statusreset each fail on their fault; make ring-enable-fault: 4 of 6 cases fail on the ECO 1 netlist of base-lp, all 6 pass on base-eco2"
+030g-base-lp-rebuilt,f6bada9,signoff,0.200,0.00,0.069,4,0,498113,46.5,28000,"base-lp built again at THREADS=7: SIGNOFF PASS, 31 passed, record 22 of 22"
+030h-mutant-18,0bf7164,signoff,,,,,,,,,"final-lp --only mutants -j 4 with signoff 1.6d at load 5: mutant 18 proved, 86.7% and 85%; its proof still runs under prlimit --cpu=20"
+030i-ci,746a390,ci,,,,,,,,,"CI on a clean clone beside two sign-offs: passed in 970 s"

@@ -57,6 +57,26 @@ elgafar_cre-base-eco1,setup_slack_ns,0.567092
 elgafar_cre-base-eco1,synth_cells,18836
 elgafar_cre-base-eco1,timed_endpoints,29334
 elgafar_cre-base-eco1,wire_length_um,2.40614e+06
+elgafar_cre-base-eco2,bench_capture_cycles,261
+elgafar_cre-base-eco2,bench_injections_after_cancel,0
+elgafar_cre-base-eco2,bench_late_rollback_lost_samples,0
+elgafar_cre-base-eco2,bench_log_samples_per_kcycle,280
+elgafar_cre-base-eco2,bench_replay_gap_cycles,0
+elgafar_cre-base-eco2,bench_restore_cycles,263
+elgafar_cre-base-eco2,bench_upset_to_restore_cycles,8
+elgafar_cre-base-eco2,cell_area_um2,498278
+elgafar_cre-base-eco2,core_area_um2,2.05352e+06
+elgafar_cre-base-eco2,die_area_um2,2.11639e+06
+elgafar_cre-base-eco2,excepted_endpoints,5986
+elgafar_cre-base-eco2,exceptions,18
+elgafar_cre-base-eco2,hold_slack_ns,0.03822
+elgafar_cre-base-eco2,max_delays_ns,7.5
+elgafar_cre-base-eco2,period_ns,7.5
+elgafar_cre-base-eco2,power_mw,30.6191
+elgafar_cre-base-eco2,setup_slack_ns,0.242457
+elgafar_cre-base-eco2,synth_cells,18625
+elgafar_cre-base-eco2,timed_endpoints,29353
+elgafar_cre-base-eco2,wire_length_um,2.37498e+06
 elgafar_cre-base-lp,bench_capture_cycles,261
 elgafar_cre-base-lp,bench_injections_after_cancel,0
 elgafar_cre-base-lp,bench_late_rollback_lost_samples,0
@@ -158,6 +178,27 @@ elgafar_cre-final-eco1,setup_slack_ns,0.233302
 elgafar_cre-final-eco1,synth_cells,19073
 elgafar_cre-final-eco1,timed_endpoints,29760
 elgafar_cre-final-eco1,wire_length_um,2.506e+06
+elgafar_cre-final-eco2,bench_capture_cycles,261
+elgafar_cre-final-eco2,bench_injections_after_cancel,0
+elgafar_cre-final-eco2,bench_late_rollback_lost_samples,0
+elgafar_cre-final-eco2,bench_log_samples_per_kcycle,259
+elgafar_cre-final-eco2,bench_replay_gap_cycles,0
+elgafar_cre-final-eco2,bench_restore_cycles,263
+elgafar_cre-final-eco2,bench_upset_to_restore_cycles,8
+elgafar_cre-final-eco2,bench_verify_cycles,264
+elgafar_cre-final-eco2,cell_area_um2,508812
+elgafar_cre-final-eco2,core_area_um2,2.05352e+06
+elgafar_cre-final-eco2,die_area_um2,2.11639e+06
+elgafar_cre-final-eco2,excepted_endpoints,6186
+elgafar_cre-final-eco2,exceptions,18
+elgafar_cre-final-eco2,hold_slack_ns,0.073355
+elgafar_cre-final-eco2,max_delays_ns,7.5
+elgafar_cre-final-eco2,period_ns,7.5
+elgafar_cre-final-eco2,power_mw,40.4365
+elgafar_cre-final-eco2,setup_slack_ns,0.045788
+elgafar_cre-final-eco2,synth_cells,18922
+elgafar_cre-final-eco2,timed_endpoints,29779
+elgafar_cre-final-eco2,wire_length_um,2.42236e+06
 elgafar_cre-final-lp,bench_capture_cycles,261
 elgafar_cre-final-lp,bench_injections_after_cancel,0
 elgafar_cre-final-lp,bench_late_rollback_lost_samples,0
