@@ -748,8 +748,8 @@ They carry the RTL, function, ``ID``, registers and cycle counts of base ECO
 (*Elgafar-CRE implementation plan*, section Low-power revisions), with
 islands of spare cells as in the 150 MHz grade.
 
-Which revision to take. A new chip with the 133 MHz slot should take
-base-lp or final-lp, by the function it needs: the same pins, port budgets
+Which revision to take. Until release 3.1, a new chip with the 133 MHz slot
+took base-lp or final-lp, by the function it needs: the same pins, port budgets
 and function as base spare and final spare, 6.6% (base) and 7.4% (final)
 less power on the workload run, a clock tree of half the depth, and setup
 slack inside the block of +0.200 and +0.548 ns. A chip already built with
@@ -803,3 +803,60 @@ scan shift rate (``make compare-revisions``).
    * - view check, largest difference over 944 port checks
      - 9.4 ps slow, 5.7 ps fast
      - 9.5 ps slow, 6.0 ps fast
+
+Release 3.1
+~~~~~~~~~~~
+
+Release 3.1 adds base ECO 2 and final ECO 2, which repair three faults of
+the ECO 1 RTL (*Elgafar-CRE interface*, section Revisions) and read ``ID``
+``0x4352_0201`` and ``0x4352_0202``. They are laid out anew by the flow of
+the low-power revisions.
+
+Which revision to take. A new chip takes base ECO 2 or final ECO 2, by the
+function it needs. No other revision carries the repairs, and none is
+offered for a new chip; the 150 MHz grade has no ECO 2 layout. A chip
+already built with an earlier release keeps it.
+
+What changes for you against release 3.0: the netlists, GDS, parasitics
+and Liberty views (``make views REV=base-eco2`` or ``final-eco2``), the
+clock insertion delays and the port timing below, and three behaviours at
+the ports: a rollback whose upset edge meets an overflowing sample fails
+from beat 0, ring frames are still answered at the first two ``ring_clk``
+edges after ``rst_n`` falls, and the status registers read 0 for up to 12
+``ring_clk`` periods after a ring reset. The outline, pins, pin order,
+keep-out, supply pins and port budgets do not change (``make
+compare-revisions``).
+
+.. list-table::
+   :header-rows: 1
+
+   * - figure, run 030 (sign-off 030d and 030e)
+     - base ECO 2
+     - final ECO 2
+   * - setup slack inside the block, slow, at 7.5 ns
+     - +0.242 ns (3.0: +0.200)
+     - +0.046 ns (3.0: +0.548)
+   * - hold slack inside the block, fast
+     - +0.038 ns (3.0: +0.069)
+     - +0.073 ns (3.0: +0.074)
+   * - ``clk`` insertion, mean of the port registers, slow / typical / fast
+     - 2.127 / 1.320 / 0.869 ns
+     - 2.237 / 1.398 / 0.925 ns
+   * - ``clk`` port registers, largest distance from the mean, slow
+     - 0.071 ns
+     - 0.083 ns
+   * - ``clk`` registers, earliest to latest, slow (own clock check)
+     - 2.056 to 2.219 ns
+     - 2.121 to 2.325 ns
+   * - ``ring_clk`` insertion, mean of the port registers, slow / typical / fast
+     - 1.515 / 0.945 / 0.624 ns
+     - 1.385 / 0.872 / 0.584 ns
+   * - power at 133 MHz, workload run; leakage
+     - 30.6 mW (3.0: 30.8); 31 uW
+     - 40.4 mW (3.0: 40.3); 31 uW
+   * - static IR drop, ideal supplies at the pins
+     - 0.135% (1.62 mV)
+     - 0.158% (1.90 mV)
+   * - islands, spare cells
+     - 81, 1,215
+     - 83, 1,245

@@ -104,6 +104,14 @@ four-phase handshake. The holding register has no reset and is loaded only
 while request and acknowledge are both low. After a core reset the whole
 control image is sent again before a capture is accepted.
 
+The ring answers frames for the engine only while the core is ready, which
+a flag of the core tells it. In the ECO 2 revisions the flag crosses into
+the ring domain through a two-flop synchronizer that only the ring reset
+pin clears, so every enable of a ring register comes from a ``ring_clk``
+flop. Earlier revisions cleared a ring synchronizer asynchronously with the
+flag, so that a core reset could change those enables inside a ``ring_clk``
+capture window.
+
 Latency and throughput
 ----------------------
 
@@ -799,3 +807,18 @@ and +0.548 ns at slow, hold +0.069 and +0.074 ns at fast, register skew of
 ``clk`` at slow 0.193 and 0.220 ns, 4 and 6 tracks of overflow before
 detailed routing (the aim of none is not met either), static drop 0.171%
 and 0.138%, decap 1,058 and 1,036 pF.
+
+ECO 2 revisions
+---------------
+
+Release 3.1 lays out base ECO 2 and final ECO 2 anew with the flow and
+settings of the low-power revisions and their own constraints
+(``flow/elgafar_cre_eco2.sdc``, in which the core-ready flag is a
+synchronized crossing). The repair of the status after a ring reset was
+first a reset of the 205 status flops. With its reset tree in the ring's
+corner, base ECO 2 left 79 tracks of overflow before detailed routing,
+against 4 on base-lp, so one flag that forces the status reads to 0
+replaced it (33 tracks, and 10 on final ECO 2). Result (run 030, flow of commit ``f6bada9``):
+SIGNOFF PASS with ``--record`` on both, setup +0.242 and +0.046 ns at slow,
+hold +0.038 and +0.073 ns at fast, 30.62 and 40.44 mW on the workload run,
+static drop 0.135% and 0.158%.

@@ -5,10 +5,12 @@ Elgafar-CRE is delivered in releases. Each release is a set of revisions of
 the one flat block ``elgafar_cre``, and every revision keeps the outline of
 1656.48 x 1277.64 um, the pins, the pin order and the keep-out of the base.
 This guide gives each release with its figures, the run record that
-measured them and the commit they were measured at, newest first. The
-revisions delivered now are base-lp and final-lp of release 3.0 at 133 MHz
-and base 150 and final 150 of release 2.1. Base spare and final spare of
-release 1.2 stay buildable and signed off.
+measured them and the commit they were measured at, newest first. Base
+ECO 2 and final ECO 2 of release 3.1, at 133 MHz, are the revisions offered
+for a new chip. Every earlier revision lacks the repairs of ECO 2 and stays
+buildable and signed off for chips that already carry it: base-lp and
+final-lp of release 3.0, base 150 and final 150 of release 2.1, which has
+no ECO 2 layout, and base spare and final spare of release 1.2.
 
 .. list-table::
    :header-rows: 1
@@ -18,6 +20,12 @@ release 1.2 stay buildable and signed off.
      - clock
      - figures from
      - signed off from a clean checkout
+   * - 3.1
+     - base ECO 2, final ECO 2
+     - 133 MHz
+     - run 030d (base ECO 2) and run 030e (final ECO 2), flow of commit
+       ``f6bada9``
+     - not yet
    * - 3.0
      - base-lp, final-lp
      - 133 MHz
@@ -58,6 +66,37 @@ Sign-off's own figures of each configuration are recorded in
 ``runs/signoff.csv``, and the record check of its sign-off holds a rebuilt
 layout to them.
 
+Release 3.1
+-----------
+
+Release 3.1 adds base ECO 2 and final ECO 2. They are base ECO 1 and final
+ECO 1 with three repairs of the RTL (*Elgafar-CRE interface*, section
+Revisions, and design review rows G1 to G3): a sample that overflows the
+log at the upset edge fails the rollback from beat 0, every ring register
+enable comes from a ``ring_clk`` synchronizer of the core's readiness that
+the core reset does not clear, and after a ring reset the status registers
+read 0 until a snapshot taken after it. They read ``ID`` ``0x4352_0201``
+and ``0x4352_0202``. The patches ``eco/base-eco2.patch`` and
+``eco/final-eco2.patch`` carry the RTL, three bench runs and a four-state
+netlist check (*Revisions*, section ECO 2). Both are synthesized, placed
+and routed anew by the flow and settings of the low-power revisions, in
+the outline, pins, pin order and keep-out of release 1.2, with their own
+constraints for the changed crossing.
+
+Both pass sign-off with ``--record`` (run 030d for base ECO 2, 030e for
+final ECO 2) and the own layout and simulation checks. Their figures are in
+the README's table, beside those of release 3.0. The workload run draws
+30.6 and 40.4 mW, and global routing leaves 33 and 10 tracks above the
+adjusted capacity before detailed routing, both over the own targets of
+release 3.0 (``tb/pending``). No 150 MHz layout carries ECO 2.
+
+.. image:: layout-base-eco2.png
+   :width: 480
+   :alt: routed base ECO 2 revision with its spare cells marked, run 030
+
+The picture shows the base ECO 2 revision of run 030 with its 1,215 spare
+cells marked.
+
 Release 3.0
 -----------
 
@@ -66,8 +105,8 @@ ECO 1 RTL, ``ID``, bench and patches unchanged and are synthesized, placed
 and routed anew for less power, in the outline, pins, pin order and
 keep-out of release 1.2, with islands of spare cells planned as in the
 150 MHz grade (*Elgafar-CRE implementation plan*, section Low-power
-revisions). Their figures are in the README's table, and the comparison
-with release 1.2 by power group, timing, tree, overflow, drop, decap and
+revisions). Their figures are in the README's table, beside those of
+release 3.1, and the comparison with release 1.2 by power group, timing, tree, overflow, drop, decap and
 cells is in run 028.
 
 Both pass sign-off with ``--record`` (run 028b for base-lp, 028c for
@@ -136,6 +175,85 @@ the machine to themselves and then the four base revisions two at a time.
 All eight gave SIGNOFF PASS, with every record check and own check passing
 and the pins and keep-out the same as the base's, and the run ended in
 MAKE SIGNOFF PASS (run 027b, 3 hours 44 minutes on built layouts).
+
+The grade's figures against the specification, from run 025 (layouts of
+run 025c, signed off as run 025c for base 150 and run 025d for final 150,
+recorded at commit ``58368d4``; bench figures from sign-off's bench runs at
+6.66667 ns):
+
+.. list-table::
+   :header-rows: 1
+
+   * - target
+     - specification
+     - base 150
+     - final 150
+   * - core clock, setup at slow with 5% OCV, func and scan_capture
+     - 7.5 ns (133 MHz), 6.667 ns (150 MHz) with 0.225 ns uncertainty
+     - +0.510 ns
+     - +0.293 ns
+   * - scan shift, setup at slow
+     - 40 ns
+     - +2.37 ns
+     - +2.50 ns
+   * - hold at fast, every mode
+     - 0 ns or more
+     - +0.065 ns
+     - +0.064 ns
+   * - checkpoint / restore / verify
+     - at most 272 cycles each
+     - 261 / 263 / none
+     - 261 / 263 / 264
+   * - upset to first restore word, replay gap
+     - at most 8, 0 cycles
+     - 8, 0
+     - 8, 0
+   * - logger throughput, sustained workload
+     - at least 250 samples per 1000 cycles
+     - 274
+     - 260
+   * - ``late_rollback_lost_samples``, ``injections_after_cancel``
+     - 0, 0
+     - 0, 0
+     - 0, 0
+   * - coverage of lines and branches
+     - at least 90%
+     - 100% and 98.9%
+     - 100% and 98.9%
+   * - mutants caught, all and control
+     - at least 85% and 70%
+     - 93.3% (28 of 30) and 85% (17 of 20)
+     - 86.7% (26 of 30) and 85% (17 of 20)
+   * - die area, pins, pin order, keep-out
+     - 2,116,300 to 2,116,400 um2, the rest equal to the base
+     - equal to release 1.2
+     - equal to release 1.2
+   * - utilization without spares (floorplan check)
+     - 47% at base freeze, about 51% for the final drop, 40 to 51% for the grade
+     - 48.5%
+     - 49.1%
+   * - routing, DRC, LVS
+     - clean
+     - 0, 0, LVS and antennas pass
+     - 0, 0, LVS and antennas pass
+   * - static IR drop
+     - 2% per rail
+     - 0.167% (2.0 mV)
+     - 0.205% (2.5 mV)
+   * - power, workload run at the revision's clock
+     - own target of release 3.0, 10% below release 1.2 (33.0 and 43.5 mW)
+     - 36.8 mW
+     - 48.9 mW
+   * - spare islands, spare cells
+     - an island within 150 um of every logic cell (120 um in the dense units)
+     - 76, 1,140
+     - 81, 1,215
+   * - register skew of ``clk`` at slow (own clock check)
+     - at most 0.3 ns
+     - 0.224 ns
+     - 0.207 ns
+
+The comparison with release 2.0 follows.
 
 .. list-table::
    :header-rows: 1
