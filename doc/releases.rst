@@ -84,7 +84,8 @@ the outline, pins, pin order and keep-out of release 1.2, with their own
 constraints for the changed crossing.
 
 Both pass sign-off with ``--record`` (run 030d for base ECO 2, 030e for
-final ECO 2) and the own layout and simulation checks. Their figures are in
+final ECO 2) and with ``--release`` (runs 030j and 030k, 31 checks each,
+the record check passing), and the own layout, simulation and view checks. Their figures are in
 the README's table, beside those of release 3.0. The workload run draws
 30.6 and 40.4 mW, and global routing leaves 33 and 10 tracks above the
 adjusted capacity before detailed routing, both over the own targets of

@@ -172,7 +172,8 @@ reads 000000b0, expected 000000f2``: the check took the base revision's
 reset value for every netlist. It now takes the value for the revision
 that ``ID`` names (commit ``55973af``) and passes there; it still fails on
 the ECO 1 netlists of base-lp and final-lp. ``make compare-revisions``
-passed for all eleven revisions against the base.
+passed for all eleven revisions against the base, and ``make views``
+ended in VIEWS CHECK PASS on both ECO 2 revisions.
 
 030f: each fault on the ECO 1 RTL
 ---------------------------------
@@ -236,6 +237,16 @@ signoff 1.6d: ``--only mutants -j 4`` on final-lp, at a load of about 5,
 proved mutant 18 (``equivalent``) and passed, 434 s. Its proof still runs
 as ``prlimit --cpu=20`` (``mutants/proofs/proof18.log.cmd``), so the row
 stays. Final ECO 2's record run proved it too.
+
+030j and 030k: sign-off with --release
+--------------------------------------
+
+``signoff run signoff/elgafar_cre_base_eco2.toml --release -j 6`` and the
+same for final ECO 2, side by side at commit ``55973af`` (the RTL and bench
+of the record runs): SIGNOFF PASS on both, 31 checks passed, the record
+check 22 of 22 (base) and 23 of 23 (final), in 34 and 38 minutes. Final
+ECO 2's mutant check proved mutant 18 again (86.7% and 85%); sign-off noted
+that nothing failed under the 'tool:' row.
 
 030i: CI
 --------

@@ -123,3 +123,5 @@ run,commit,stage,wns_ns,tns_ns,hold_ns,overflow,drc,area_um2,utilization_pct,cel
 030g-base-lp-rebuilt,f6bada9,signoff,0.200,0.00,0.069,4,0,498113,46.5,28000,"base-lp built again at THREADS=7: SIGNOFF PASS, 31 passed, record 22 of 22"
 030h-mutant-18,0bf7164,signoff,,,,,,,,,"final-lp --only mutants -j 4 with signoff 1.6d at load 5: mutant 18 proved, 86.7% and 85%; its proof still runs under prlimit --cpu=20"
 030i-ci,746a390,ci,,,,,,,,,"CI on a clean clone beside two sign-offs: passed in 970 s"
+030j-base-eco2-release,55973af,signoff,0.242,0.00,0.038,33,0,498278,46.5,27920,"base-eco2 with --release (-j 6, beside 030k): SIGNOFF PASS, 31 passed, record 22 of 22, mutants 93.3% and 85%"
+030k-final-eco2-release,55973af,signoff,0.046,0.00,0.073,10,0,508812,47.4,28622,"final-eco2 with --release (-j 6, beside 030j): SIGNOFF PASS, 31 passed, record 23 of 23, mutants 86.7% and 85% (mutant 18 proved)"
