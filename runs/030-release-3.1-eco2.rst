@@ -252,8 +252,9 @@ that nothing failed under the 'tool:' row.
 --------
 
 ``.ci/run`` with an empty ``HOME`` on a clean clone of commit ``746a390``,
-beside the two record sign-offs: passed in 970 s. It now also runs the
-bench of both ECO 2 revisions and both ring enable targets.
+beside the two record sign-offs: passed in 970 s, and on a clean clone of
+commit ``b4199a7`` alone in 640 s. It now also runs the bench of both ECO 2
+revisions and both ring enable targets.
 
 Not done
 --------

@@ -125,3 +125,4 @@ run,commit,stage,wns_ns,tns_ns,hold_ns,overflow,drc,area_um2,utilization_pct,cel
 030i-ci,746a390,ci,,,,,,,,,"CI on a clean clone beside two sign-offs: passed in 970 s"
 030j-base-eco2-release,55973af,signoff,0.242,0.00,0.038,33,0,498278,46.5,27920,"base-eco2 with --release (-j 6, beside 030k): SIGNOFF PASS, 31 passed, record 22 of 22, mutants 93.3% and 85%"
 030k-final-eco2-release,55973af,signoff,0.046,0.00,0.073,10,0,508812,47.4,28622,"final-eco2 with --release (-j 6, beside 030j): SIGNOFF PASS, 31 passed, record 23 of 23, mutants 86.7% and 85% (mutant 18 proved)"
+030l-ci,b4199a7,ci,,,,,,,,,"CI on a clean clone alone: passed in 640 s"
