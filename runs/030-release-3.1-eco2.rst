@@ -213,6 +213,12 @@ seen, and passed when the check could not start (its script had lost its
 execute bit in the patch); it now needs the check's own verdict and the
 unknown flops.
 
+On both ECO 2 revisions the frames at the last ring edge before ``rst_n``
+falls and at edges 1 and 2 after it were answered, and those at edges 3
+and 4 got response 0, at all five positions of the fall within the ring
+period. The status figures below held for seeds 1 to 24 (ring phases 2.9
+to 38.0 ns) and at ``clk`` periods of 6.667, 10 and 12.5 ns as well.
+
 The status run measured, for ten ring resets of 25 to 40 ``ring_clk``
 periods with ``COUNT_TAG`` read at every edge, the first answer at ring
 edge 3 after the release and the first fresh read at ring edge 12 (11.5
