@@ -365,8 +365,9 @@ is presented from edge ``U + 3`` until the new beat 0 at ``U + 8``.
 fault, for an uncorrectable word (three bad bits), for a segment whose
 recomputed CRC-32 differs from its record, and for an uncorrectable segment
 record, which counts as a CRC fault of its segment. For a CRC fault the beat
-is the segment's last beat. Restore and verify compare only the CRC field of a
-segment record. The header record is not read on restore: the sequencer holds
+is the segment's last beat. Restore and verify compare the CRC, segment and
+lane fields of a segment record (bits 35:0), and a mismatch in any of them is
+a CRC fault of its segment. The sequence number is not compared. The header record is not read on restore: the sequencer holds
 the start pointer and the marks. The error stays 1 until the next
 ``acc_rollback`` pulse (it is 0 at the edge where that pulse is sampled) or a
 core reset, also when it rises after the last beat. The accelerator must act
@@ -692,7 +693,7 @@ periods), so that the handshake between the domains is cleared.
    * - ``ring_rst_n`` alone
      - The ring registers return to their reset values, ``ring_out_valid`` is 0, and frames are dropped until the ring is out of reset. The core keeps running with the control image it has and receives the reset image within 16 ``ring_clk`` periods. In the ECO 1 revisions the reset image cancels an armed injection. A write whose transfer a ring reset cuts may not reach the core, and the reset image follows. A status snapshot in flight is lost. In the ECO 2 revisions the status registers (``0x10`` to ``0x17``) read 0 from the release until the first snapshot taken after it arrives, within 12 ``ring_clk`` periods of the release. In earlier revisions the first reads after the release can return the snapshot taken before the reset.
    * - both
-     - both of the above
+     - both of the above. The reload bound counts from the later release.
 
 ``test_mode`` 1 bypasses the reset synchronizers, so the reset pins reach the
 flops directly. It is 0 in functional use.
