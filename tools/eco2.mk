@@ -1,7 +1,7 @@
-# ECO 2 revisions: the low-power flow of tools/lp.mk on the ECO 2 RTL, with
-# the constraints of its crossings
+# ECO 2 and ECO 3 revisions: the low-power flow of tools/lp.mk on their RTL,
+# with the constraints of the ECO 2 crossings, which ECO 3 keeps
 
-ECO2 = $(if $(filter %-eco2,$(REV)),eco2)
+ECO2 = $(if $(filter %-eco2 %-eco3,$(REV)),eco2)
 
 ifneq ($(ECO2),)
 SDC = flow/elgafar_cre_eco2.sdc

@@ -1,7 +1,7 @@
-# Low-power revisions of release 3.0, and the ECO 2 revisions laid out by
-# the same flow
+# Low-power revisions of release 3.0, and the ECO 2 and ECO 3 revisions laid
+# out by the same flow
 
-LP = $(if $(filter %-lp %-eco2,$(REV)),lp)
+LP = $(if $(filter %-lp %-eco2 %-eco3,$(REV)),lp)
 
 ifneq ($(LP),)
 SDC = flow/elgafar_cre.sdc
