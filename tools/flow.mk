@@ -165,6 +165,17 @@ ECO_ENV = ECO_LEFS="$(ECO_LEFS)" ECO_LIBS="$(CELL_LIB) $(MACRO_LIBS)" ECO_SDC=$(
     ECO_FILL_CELLS="sg13g2_fill_1 sg13g2_fill_2"
 ECO_LOG = $(ORFS_LOGS)/5_4_eco.log
 
+# Setup repair in the same ECO, where a revision sets ECO_SETUP_MARGIN:
+# OpenROAD lists the slow stages of every path below the margin at the
+# sign-off extraction, and they are upsized with the slew drivers. One that
+# has no larger size gets a buffer where its stage takes ECO_BUFFER_STAGE_NS
+# or more.
+ECO_SETUP_MARGIN ?=
+ECO_SETUP_STAGE_NS ?= 0.25
+ECO_BUFFER_STAGE_NS ?= 0.5
+ECO_SETUP_ENV = ECO_SETUP_MARGIN=$(ECO_SETUP_MARGIN) ECO_SETUP_STAGE_NS=$(ECO_SETUP_STAGE_NS) \
+    ECO_BUFFER_STAGE_NS=$(ECO_BUFFER_STAGE_NS)
+
 $(STAMPS)/eco.sum: $(ROUTED_ODB) FORCE
 	@flow/stamp.sh $@ $(STAMPS)/route.sum $(ECO_INPUTS)
 
@@ -178,8 +189,16 @@ $(ORFS_RESULTS)/5_route.odb: $(STAMPS)/eco.sum
 	    openroad -no_init -no_splash -exit -threads $(THREADS) $(CURDIR)/flow/eco_find.tcl >> $(ECO_LOG) 2>&1 \
 	    || { tail -20 $(ECO_LOG); exit 1; }
 	@grep -h "^eco: .* drivers" $(ECO_LOG)
+	@if [ -n "$(ECO_SETUP_MARGIN)" ]; then \
+	    cd $(ORFS_RESULTS) && $(ECO_ENV) $(ECO_SETUP_ENV) ECO_DEF=5_4_routed.def ECO_SETUP_LIST=5_4_eco_setup.txt \
+	        openroad -no_init -no_splash -exit -threads $(THREADS) $(CURDIR)/flow/eco_setup_find.tcl >> $(ECO_LOG) 2>&1 \
+	        || { tail -20 $(ECO_LOG); exit 1; }; \
+	    cat 5_4_eco_setup.txt >> 5_4_eco_drivers.txt; \
+	    awk -F '\t' '!seen[$$1]++' 5_4_eco_drivers.txt > 5_4_eco_drivers.new && mv 5_4_eco_drivers.new 5_4_eco_drivers.txt; \
+	    grep -h "^eco: worst slack\|^eco: .* setup paths below" $(ECO_LOG); \
+	fi
 	@if [ -s $(ORFS_RESULTS)/5_4_eco_drivers.txt ]; then \
-	    cd $(ORFS_RESULTS) && $(ECO_ENV) ECO_IN=5_3_routed.odb ECO_OUT=5_4_eco.odb ECO_LIST=5_4_eco_drivers.txt \
+	    cd $(ORFS_RESULTS) && $(ECO_ENV) $(if $(ECO_SETUP_MARGIN),$(ECO_SETUP_ENV)) ECO_IN=5_3_routed.odb ECO_OUT=5_4_eco.odb ECO_LIST=5_4_eco_drivers.txt \
 	        $(LAYPNR) -exit -threads $(THREADS) $(CURDIR)/flow/eco.tcl >> $(ECO_LOG) 2>&1 \
 	        || { tail -20 $(ECO_LOG); exit 1; }; \
 	    DEF_FROM=5_4_eco.odb DEF_TO=5_4_eco.def $(LAYPNR) -exit -threads $(THREADS) $(CURDIR)/flow/write_def.tcl >> $(ECO_LOG) 2>&1 \
@@ -189,6 +208,12 @@ $(ORFS_RESULTS)/5_route.odb: $(STAMPS)/eco.sum
 	        || { tail -20 $(ORFS_LOGS)/5_4_eco_check.log; exit 1; }; \
 	    grep -h "^eco: .*routed again\|^eco: .* -> \|buffered by\|no larger\|no room" $(ECO_LOG); \
 	    grep -h "^eco: .* drivers" $(ORFS_LOGS)/5_4_eco_check.log | sed 's/^eco:/eco: after the repair,/'; \
+	    if [ -n "$(ECO_SETUP_MARGIN)" ]; then \
+	        $(ECO_ENV) $(ECO_SETUP_ENV) ECO_DEF=5_4_eco.def ECO_SETUP_LIST=5_4_eco_setup_left.txt \
+	            openroad -no_init -no_splash -exit -threads $(THREADS) $(CURDIR)/flow/eco_setup_find.tcl > $(ORFS_LOGS)/5_4_eco_setup_check.log 2>&1 \
+	            || { tail -20 $(ORFS_LOGS)/5_4_eco_setup_check.log; exit 1; }; \
+	        grep -h "^eco: worst slack\|^eco: .* setup paths below" $(ORFS_LOGS)/5_4_eco_setup_check.log | sed 's/^eco:/eco: after the repair,/'; \
+	    fi; \
 	    cp 5_4_eco.odb 5_route.odb; \
 	else \
 	    cp $(ROUTED_ODB) $@; echo "eco: nothing to repair, the routed database is passed on"; \
