@@ -106,7 +106,8 @@ proc spacer_runs {block x y width reach} {
 
 # Buffer a macro's output beside its pin, in the nearest free run
 # A macro has no larger size, and its output pins carry load limits of
-# their own (64 fF on the SRAMs).
+# their own (64 fF on the SRAMs). A gate without a larger size is buffered
+# the same way.
 proc buffer_macro_output {block inst pin_name reach} {
     set micron [$block getDbUnitsPerMicron]
     set iterm [$inst findITerm $pin_name]
@@ -167,6 +168,17 @@ foreach entry $drivers {
     }
     set new_name [larger_master $db [$old_master getName]]
     if {$new_name eq ""} {
+        # Buffer a slow stage that cannot grow, where the list gives its delay
+        set stage [lindex $fields 2]
+        if {[info exists ::env(ECO_BUFFER_STAGE_NS)] && $stage ne "" && $stage >= $::env(ECO_BUFFER_STAGE_NS)} {
+            set nets [buffer_macro_output $block $inst $pin_name $reach]
+            if {$nets ne ""} {
+                foreach net $nets {
+                    dict set rerouted [$net getName] $net
+                }
+                continue
+            }
+        }
         puts "eco: $name ([$old_master getName]) has no larger size"
         incr unrepaired
         continue
