@@ -32,6 +32,8 @@ SIGNOFF_CONFIG_base-lp = signoff/elgafar_cre_base_lp.toml
 SIGNOFF_CONFIG_final-lp = signoff/elgafar_cre_final_lp.toml
 SIGNOFF_CONFIG_base-eco2 = signoff/elgafar_cre_base_eco2.toml
 SIGNOFF_CONFIG_final-eco2 = signoff/elgafar_cre_final_eco2.toml
+SIGNOFF_CONFIG_base-eco3 = signoff/elgafar_cre_base_eco3.toml
+SIGNOFF_CONFIG_final-eco3 = signoff/elgafar_cre_final_eco3.toml
 SIGNOFF_CONFIG = $(SIGNOFF_CONFIG_$(REV))
 REV_PATCHES_final = final
 REV_PATCHES_base-eco1 = base-eco1
@@ -44,6 +46,8 @@ REV_PATCHES_base-lp = base-eco1
 REV_PATCHES_final-lp = final final-eco1
 REV_PATCHES_base-eco2 = base-eco1 base-eco2
 REV_PATCHES_final-eco2 = final final-eco1 final-eco2
+REV_PATCHES_base-eco3 = base-eco1 base-eco2 base-eco3
+REV_PATCHES_final-eco3 = final final-eco1 final-eco2 final-eco3
 REV_ROOT = $(if $(filter base,$(REV)),$(CURDIR),$(abspath $(BUILD))/$(REV)/src)
 
 rev-sources:
@@ -180,7 +184,7 @@ function:
 
 # Lock, design description and testbench runs of one derived revision, on
 # its sources (written again only where their content changes)
-FUNCTION_REVISIONS = final base-eco1 final-eco1 base-150 final-150 base-eco2 final-eco2
+FUNCTION_REVISIONS = final base-eco1 final-eco1 base-150 final-150 base-eco2 final-eco2 base-eco3 final-eco3
 .PHONY: $(addprefix function-,$(FUNCTION_REVISIONS))
 $(addprefix function-,$(FUNCTION_REVISIONS)):
 	$(MAKE) --no-print-directory rev-sources REV=$(@:function-%=%)
@@ -209,8 +213,8 @@ ci-flow-%:
 # on one compiler or simulator process: one at a time took 1,684 s and
 # five at a time 500 s (run 027).
 CI_JOBS ?= 5
-CI_CHECKS = function-final-150 function-final function-final-eco1 function-final-eco2 ci-flow-final-150 ci-flow-final-lp ci-flow-base \
-    function function-base-150 function-base-eco1 function-base-eco2 unit function-spare model-test mutant-proof-fault \
+CI_CHECKS = function-final-150 function-final function-final-eco1 function-final-eco2 function-final-eco3 ci-flow-final-150 \
+    ci-flow-final-lp ci-flow-base function function-base-150 function-base-eco1 function-base-eco2 function-base-eco3 unit function-spare model-test mutant-proof-fault \
     ring-enable ring-enable-fault
 ci:
 	for rev in $(FUNCTION_REVISIONS); do $(MAKE) --no-print-directory rev-sources REV=$$rev || exit 1; done
@@ -346,7 +350,8 @@ grade-patch-check:
 
 # Die, pins and keep-out of every other revision against the base
 REVISION_RESULTS = $(BUILD)/orfs/results/ihp-sg13g2/elgafar_cre
-COMPARED_REVISIONS = final base-eco1 final-eco1 base-spare final-spare base-150 final-150 base-lp final-lp base-eco2 final-eco2
+COMPARED_REVISIONS = final base-eco1 final-eco1 base-spare final-spare base-150 final-150 base-lp final-lp base-eco2 final-eco2 \
+    base-eco3 final-eco3
 
 compare-revisions:
 	@status=0; \
@@ -365,7 +370,7 @@ compare-revisions:
 # (20 s) that the configurations' patience does not raise (run 028), and
 # the final revisions' mutant bar rests on the proof of mutant 18, which
 # takes 13 to 16 s of CPU on an idle machine and 26 s beside other work
-# (run 029). Signed off one at a time with nothing beside them, the ten
+# (run 029). Signed off one at a time with nothing beside them, the fourteen
 # revisions would take over five hours. So that item stands in tb/pending
 # with a 'tool:' reason, make mutant-proof stands in for it, and every
 # revision is signed off in SIGNOFF_JOBS lanes of SIGNOFF_CORES cores, the
@@ -374,7 +379,8 @@ compare-revisions:
 # OPEN with them passing; make signoff ends in MAKE SIGNOFF PASS only when
 # every revision is PASS. Each revision keeps its own log in the build
 # folder, printed when all have finished.
-REVISIONS = base final base-eco1 final-eco1 base-spare final-spare base-150 final-150 base-lp final-lp base-eco2 final-eco2
+REVISIONS = base final base-eco1 final-eco1 base-spare final-spare base-150 final-150 base-lp final-lp base-eco2 final-eco2 \
+    base-eco3 final-eco3
 SIGNOFF_ORDER = $(filter final%,$(REVISIONS)) $(filter-out final%,$(REVISIONS))
 SIGNOFF_JOBS ?= 3
 SIGNOFF_CORES ?= 5
