@@ -15,7 +15,9 @@ the final revision's testbench runs cover. The ECO 1 revisions of release
 and their changes to the ring interface were worked through the same way,
 giving E1 to E4, which both ECO 1 benches cover. The ECO 2 revisions of
 release 3.1 repair three faults found in the ECO 1 RTL, G1 to G3, which
-both ECO 2 benches and an own four-state check cover. For each row the table gives the
+both ECO 2 benches and an own four-state check cover. The ECO 3 revisions
+of release 3.2 repair H1, found in the ECO 2 RTL, which both ECO 3 benches
+cover. For each row the table gives the
 test or run that must cover it. The testbench runs are named by their ``test`` value, and the
 protocol models by their file in ``model/murphi``.
 
@@ -300,6 +302,23 @@ protocol models by their file in ``model/murphi``.
        snapshot taken after it, and the first handshake after the reset is
        acknowledged without loading its snapshot.
      - ``test=ringreset +then=statusreset``
+   * - H1
+     - After a core reset the core reloads a control image that was taken
+       before a write answered at the last ``ring_clk`` edge before
+       ``rst_n`` falls or at the first two after it, so ``acc_cap_ready``
+       can follow a ``capture_enable`` that the ring no longer holds, and a
+       command answered then takes effect after the release (every revision
+       before ECO 3).
+     - medium
+     - Once the ring sees the core reset it withdraws an open control
+       request and drops the waiting commands, so the image reloaded is
+       taken when no frame can be answered and carries no command
+       (interface, section Resets).
+     - ``test=reset +then=reloadimage`` (``CONTROL`` written at the edge
+       before the fall and at edges 1 and 2 after it, at eight fall
+       positions and every phase of the transfer), ``test=errors
+       +then=reloadcommand`` (an arm, a cancel, an abort and a clear at the
+       same edges)
 
 The protocol models also found cases in the interface rules themselves. They
 are listed with their decisions in the models' README (section Design

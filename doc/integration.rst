@@ -812,10 +812,9 @@ the ECO 1 RTL (*Elgafar-CRE interface*, section Revisions) and read ``ID``
 ``0x4352_0201`` and ``0x4352_0202``. They are laid out anew by the flow of
 the low-power revisions.
 
-Which revision to take. A new chip takes base ECO 2 or final ECO 2, by the
-function it needs. No other revision carries the repairs, and none is
-offered for a new chip; the 150 MHz grade has no ECO 2 layout. A chip
-already built with an earlier release keeps it.
+Which revision to take. Until release 3.2, a new chip took base ECO 2 or
+final ECO 2, by the function it needs. A chip already built with an earlier
+release keeps it.
 
 What changes for you against release 3.0: the netlists, GDS, parasitics
 and Liberty views (``make views REV=base-eco2`` or ``final-eco2``), the
@@ -860,3 +859,65 @@ compare-revisions``).
    * - islands, spare cells
      - 81, 1,215
      - 83, 1,245
+
+Release 3.2
+~~~~~~~~~~~
+
+Release 3.2 adds base ECO 3 and final ECO 3, which repair the reload of the
+control image after a core reset (*Elgafar-CRE interface*, sections Resets
+and Revisions) and read ``ID`` ``0x4352_0301`` and ``0x4352_0302``. They are
+laid out anew by the flow of the ECO 2 revisions.
+
+Which revision to take. A new chip takes base ECO 3 or final ECO 3, by the
+function it needs. No other revision carries the repair, and none is
+offered for a new chip; the 150 MHz grade has no ECO 2 or ECO 3 layout. A
+chip already built with an earlier release keeps it.
+
+What changes for you against release 3.1: the netlists, GDS, parasitics
+and Liberty views (``make views REV=base-eco3`` or ``final-eco3``), the
+clock insertion delays and the port timing below, and two behaviours after
+a core reset. The reloaded image holds every ring write answered before
+it, so a write answered as ``rst_n`` falls governs the core from the
+release on, and a command that the reset catches (``COMMAND``, or
+``INJECT`` with ``arm`` 1 or 0, answered but not at the core when
+``rst_n`` falls, or answered after the fall) is dropped. Write ``INJECT``
+with ``arm`` 1 again after a core reset if you want the injection. The
+outline, pins, pin order, keep-out, supply pins and port budgets do not
+change (``make compare-revisions``).
+
+.. list-table::
+   :header-rows: 1
+
+   * - figure, run 031 (sign-off 031c and 031d)
+     - base ECO 3
+     - final ECO 3
+   * - setup slack inside the block, slow, at 7.5 ns
+     - +0.117 ns (3.1: +0.242)
+     - +0.361 ns (3.1: +0.046)
+   * - hold slack inside the block, fast
+     - +0.044 ns (3.1: +0.038)
+     - +0.040 ns (3.1: +0.073)
+   * - ``clk`` insertion, mean of the port registers, slow / typical / fast
+     - 2.016 / 1.252 / 0.822 ns
+     - 2.334 / 1.444 / 0.947 ns
+   * - ``clk`` port registers, largest distance from the mean, slow
+     - 0.091 ns
+     - 0.121 ns
+   * - ``clk`` registers, earliest to latest, slow (own clock check)
+     - 1.915 to 2.115 ns
+     - 2.238 to 2.436 ns
+   * - ``ring_clk`` insertion, mean of the port registers, slow / typical / fast
+     - 1.533 / 0.957 / 0.629 ns
+     - 1.388 / 0.881 / 0.595 ns
+   * - power at 133 MHz, workload run; leakage
+     - 30.6 mW (3.1: 30.6); 31 uW
+     - 40.5 mW (3.1: 40.4); 31 uW
+   * - static IR drop, ideal supplies at the pins
+     - 0.136% (1.63 mV)
+     - 0.166% (2.00 mV)
+   * - islands, spare cells
+     - 89, 1,335
+     - 86, 1,290
+   * - view check, largest difference over 944 port checks
+     - 8.3 ps slow, 6.7 ps fast
+     - 8.8 ps slow, 3.0 ps fast

@@ -476,7 +476,7 @@ Conflicts
    * - a checkpoint start during a restore or replay
      - not possible: ready is 0
    * - a ring write while the core is in reset
-     - not accepted: the frame is forwarded with the response bit 0 and no register changes. In the ECO 2 revisions a write sampled at the first two ``ring_clk`` edges after ``rst_n`` falls is accepted, one at the third edge may be, and an accepted write reaches the core with the reload (section Register ring)
+     - not accepted: the frame is forwarded with the response bit 0 and no register changes. In the ECO 2 and ECO 3 revisions a write sampled at the first two ``ring_clk`` edges after ``rst_n`` falls is accepted and one at the third edge may be (section Register ring)
    * - a ring read of status while a counter moves
      - the value comes from one core cycle, at most 16 ``ring_clk`` periods old
    * - a second upset during a restore or replay
@@ -501,13 +501,16 @@ image has not been reloaded since, frames for the engine are forwarded with
 response 0.
 
 The ring learns of a core reset through a two-flop synchronizer of
-``ring_clk`` in the ECO 2 revisions. Frames for the engine that are sampled
-at the first two ``ring_clk`` edges after ``rst_n`` falls are still
-answered, one at the third edge may be, and from the fourth edge on they get
-response 0. A write answered then is stored whole and reaches the core with
-the reload. In earlier revisions the core reset clears the ring's enables
-at once, so a write sampled as ``rst_n`` falls can be stored in part
-(section Revisions).
+``ring_clk`` in the ECO 2 and ECO 3 revisions. Frames for the engine that
+are sampled at the first two ``ring_clk`` edges after ``rst_n`` falls are
+still answered, one at the third edge may be, and from the fourth edge on
+they get response 0. A write answered then is stored whole. In the ECO 3
+revisions its register values reach the core with the reload, and a command
+that it carries is dropped (section Resets). In the ECO 2 revisions the
+core can reload an image taken before such a write, which then reaches the
+core one transfer later. In earlier revisions the core reset clears the
+ring's enables at once, so a write sampled as ``rst_n`` falls can be stored
+in part (section Revisions).
 
 A write reaches the core at most 16 ``ring_clk`` periods after its frame.
 
@@ -638,9 +641,12 @@ cycle as the cancel arrives is injected and sets ``inject_done``. An arm and a
 cancel that are written before the first of them has reached the core replace
 each other, and the one written last decides. A core reset cancels an armed
 injection at once, and the reload of the control image after it neither arms
-nor cancels one. A ring reset cancels an armed injection with the reset image,
-which reaches the core within 16 ``ring_clk`` periods of the ring's release
-(section Resets); a matching write before then is still injected.
+nor cancels one. In the ECO 3 revisions this holds also for an ``INJECT``
+write answered just before or after ``rst_n`` falls (section Resets). In
+earlier revisions such an arm or cancel takes effect after the release. A
+ring reset cancels an armed injection with the reset image, which reaches
+the core within 16 ``ring_clk`` periods of the ring's release (section
+Resets); a matching write before then is still injected.
 
 In the 1.0 revisions a write of ``INJECT`` with ``arm`` 0 changes the target,
 lane and word but does not cancel an armed injection, and neither does a ring
@@ -689,7 +695,7 @@ periods), so that the handshake between the domains is cleared.
    * - reset
      - effect
    * - ``rst_n`` alone
-     - The core returns to idle with no committed epoch, an empty log and cleared counters and flags. All core outputs are 0 during reset (``acc_cap_ready``, every valid, ``acc_rollback``, ``acc_restore_error`` and ``acc_ckpt_request``). Samples and upsets during reset are ignored. After release the core reloads the whole control image from the ring; ``acc_cap_ready`` rises once that has arrived, and ``acc_ckpt_request`` rises as soon as the core is out of reset. Ring frames for the engine get response 0 until the reload is done (section Register ring gives the first edges after ``rst_n`` falls). The reload takes at most 16 ``ring_clk`` periods from the release. The ring registers keep their values.
+     - The core returns to idle with no committed epoch, an empty log and cleared counters and flags. All core outputs are 0 during reset (``acc_cap_ready``, every valid, ``acc_rollback``, ``acc_restore_error`` and ``acc_ckpt_request``). Samples and upsets during reset are ignored. After release the core reloads the whole control image from the ring; ``acc_cap_ready`` rises once that has arrived, and ``acc_ckpt_request`` rises as soon as the core is out of reset. Ring frames for the engine get response 0 until the reload is done (section Register ring gives the first edges after ``rst_n`` falls). The reload takes at most 16 ``ring_clk`` periods from the release. The ring registers keep their values. In the ECO 3 revisions the reloaded image holds every write answered before the reload, and a command (``COMMAND``, or ``INJECT`` with ``arm`` 1 or 0) that was answered but has not reached the core when ``rst_n`` falls, or that is answered after the fall, is dropped, so the reload carries no command. In earlier revisions the core can reload an image taken before a write answered at the last ``ring_clk`` edge before the fall or at the first two after it, and then runs for about six ``ring_clk`` periods with the older values (``acc_cap_ready`` follows the older ``capture_enable``), and such a command takes effect after the release.
    * - ``ring_rst_n`` alone
      - The ring registers return to their reset values, ``ring_out_valid`` is 0, and frames are dropped until the ring is out of reset. The core keeps running with the control image it has and receives the reset image within 16 ``ring_clk`` periods. In the ECO 1 revisions the reset image cancels an armed injection. A write whose transfer a ring reset cuts may not reach the core, and the reset image follows. A status snapshot in flight is lost. In the ECO 2 revisions the status registers (``0x10`` to ``0x17``) read 0 from the release until the first snapshot taken after it arrives, within 12 ``ring_clk`` periods of the release. In earlier revisions the first reads after the release can return the snapshot taken before the reset.
    * - both
@@ -701,7 +707,7 @@ flops directly. It is 0 in functional use.
 Revisions
 ---------
 
-Six revisions share the ports, pins and outline. The final revision adds
+Eight revisions share the ports, pins and outline. The final revision adds
 verify before commit (section Verify before commit) to the base revision.
 Each ECO 1 revision is its 1.0 revision with two fixes: ``INJECT`` with
 ``arm`` 0 cancels an armed injection (section Register ring), and the base
@@ -723,6 +729,16 @@ revision is its ECO 1 revision with three repairs:
 * After a ring reset the status registers read 0 until a snapshot taken after
   the release arrives (section Resets). In earlier revisions the first reads
   return the snapshot taken before the reset.
+
+Each ECO 3 revision is its ECO 2 revision with one repair. After a core
+reset the ring withdraws a control transfer still in flight once it sees
+the reset, so the core reloads an image that holds every write answered
+before it, and the commands that had not reached the core are dropped
+(section Resets). In earlier revisions a write answered at the last
+``ring_clk`` edge before ``rst_n`` falls or at the first two after it can
+miss the reload, so ``acc_cap_ready`` can follow a ``capture_enable`` that
+the ring no longer holds for about six ``ring_clk`` periods after the
+release.
 
 Software tells the revisions apart by ``ID``.
 
@@ -764,6 +780,16 @@ Software tells the revisions apart by ``ID``.
      - ``0x0B0`` (176)
      - cancels
      - yes
+   * - base ECO 3
+     - ``0x4352_0301``
+     - ``0x0F2`` (242)
+     - cancels
+     - no
+   * - final ECO 3
+     - ``0x4352_0302``
+     - ``0x0B0`` (176)
+     - cancels
+     - yes
 
 The spare revisions of release 1.2 (base spare and final spare) add only
 unconnected spare cells to base ECO 1 and final ECO 1. They read the same
@@ -781,11 +807,12 @@ the same six ``ring_clk`` periods.
 
 The low-power revisions of release 3.0 (base-lp and final-lp) are base ECO 1
 and final ECO 1 laid out anew at 133 MHz for less power, and read their
-``ID``. Base ECO 2 and final ECO 2 (release 3.1) are laid out by the same
-flow.
+``ID``. Base ECO 2 and final ECO 2 (release 3.1) and base ECO 3 and final
+ECO 3 (release 3.2) are laid out by the same flow.
 
 Software that needs the cancel checks that ``ID`` bits 15:8 are 1 or more,
-and software that needs the repairs of ECO 2 checks that they are 2 or more.
+software that needs the repairs of ECO 2 checks that they are 2 or more,
+and software that needs the reload of ECO 3 checks that they are 3 or more.
 On a 1.0 revision it cancels an armed injection with a core reset. On base
 1.0, program ``FILL_LEVEL`` to 242 or less before relying on full replay of a
 late rollback.

@@ -102,7 +102,11 @@ synchronizer has refilled.
 Ring and core exchange the control image and status snapshots over a
 four-phase handshake. The holding register has no reset and is loaded only
 while request and acknowledge are both low. After a core reset the whole
-control image is sent again before a capture is accepted.
+control image is sent again before a capture is accepted. In the ECO 3
+revisions the ring withdraws a transfer still in flight when it sees the
+core reset (the fall of the synchronized core-ready flag, while the core is
+still in reset), so the image sent again holds every write answered before
+it, and the commands waiting then are dropped.
 
 The ring answers frames for the engine only while the core is ready, which
 a flag of the core tells it. In the ECO 2 revisions the flag crosses into
@@ -822,3 +826,18 @@ replaced it (33 tracks, and 10 on final ECO 2). Result (run 030, flow of commit 
 SIGNOFF PASS with ``--record`` on both, setup +0.242 and +0.046 ns at slow,
 hold +0.038 and +0.073 ns at fast, 30.62 and 40.44 mW on the workload run,
 static drop 0.135% and 0.158%.
+
+ECO 3 revisions
+---------------
+
+Release 3.2 lays out base ECO 3 and final ECO 3 anew with the flow,
+settings and constraints of the ECO 2 revisions. Base ECO 3 as routed
+missed setup at sign-off by 0.286 ns on 11 restore decoder endpoints, where
+single-drive gates drive long wires, so for the ECO 3 revisions the ECO on
+the routed database also takes every stage of 0.25 ns or more on a path
+below 0.05 ns, at sign-off's extraction, upsizes it two steps, or buffers
+it when it takes 0.5 ns or more and has no larger size. Result (run 031,
+flow of commit ``af8086a``): SIGNOFF PASS with ``--record`` on both, setup
++0.117 and +0.361 ns at slow, hold +0.044 and +0.040 ns at fast, 30.63 and
+40.49 mW on the workload run, static drop 0.136% and 0.166%, 2 and 15
+tracks of overflow before detailed routing.

@@ -6,11 +6,12 @@ the one flat block ``elgafar_cre``, and every revision keeps the outline of
 1656.48 x 1277.64 um, the pins, the pin order and the keep-out of the base.
 This guide gives each release with its figures, the run record that
 measured them and the commit they were measured at, newest first. Base
-ECO 2 and final ECO 2 of release 3.1, at 133 MHz, are the revisions offered
-for a new chip. Every earlier revision lacks the repairs of ECO 2 and stays
-buildable and signed off for chips that already carry it: base-lp and
-final-lp of release 3.0, base 150 and final 150 of release 2.1, which has
-no ECO 2 layout, and base spare and final spare of release 1.2.
+ECO 3 and final ECO 3 of release 3.2, at 133 MHz, are the revisions offered
+for a new chip. Every earlier revision lacks the reload repair of ECO 3 and
+stays buildable and signed off for chips that already carry it: base ECO 2
+and final ECO 2 of release 3.1, base-lp and final-lp of release 3.0, base
+150 and final 150 of release 2.1, which has no ECO 2 or ECO 3 layout, and
+base spare and final spare of release 1.2.
 
 .. list-table::
    :header-rows: 1
@@ -20,6 +21,12 @@ no ECO 2 layout, and base spare and final spare of release 1.2.
      - clock
      - figures from
      - signed off from a clean checkout
+   * - 3.2
+     - base ECO 3, final ECO 3
+     - 133 MHz
+     - run 031c (base ECO 3) and run 031d (final ECO 3), flow of commit
+       ``af8086a``
+     - not yet
    * - 3.1
      - base ECO 2, final ECO 2
      - 133 MHz
@@ -66,6 +73,38 @@ Sign-off's own figures of each configuration are recorded in
 ``runs/signoff.csv``, and the record check of its sign-off holds a rebuilt
 layout to them.
 
+Release 3.2
+-----------
+
+Release 3.2 adds base ECO 3 and final ECO 3. They are base ECO 2 and final
+ECO 2 with the reload after a core reset repaired (*Elgafar-CRE
+interface*, sections Resets and Revisions, and design review row H1): once
+the ring sees the core reset it withdraws an open control transfer, so the
+image that the core reloads holds every write answered before it, and the
+commands that the reset catches are dropped. They read ``ID``
+``0x4352_0301`` and ``0x4352_0302``. The patches ``eco/base-eco3.patch``
+and ``eco/final-eco3.patch`` carry the RTL and two bench runs (*Revisions*,
+section ECO 3). Both are synthesized, placed and routed anew by the flow,
+settings and constraints of the ECO 2 revisions, in the outline, pins, pin
+order and keep-out of release 1.2, and the ECO on the routed database also
+repairs setup, which took base ECO 3 from -0.286 to +0.117 ns (run 031b).
+
+Both pass sign-off with ``--record`` (run 031c for base ECO 3, 031d for
+final ECO 3) and with ``--release`` (runs 031f and 031g, 31 checks each,
+the record check passing), and the own layout, simulation and view checks.
+Their figures are in the README's table, beside those of release 3.1. The
+workload run draws 30.6 and 40.5 mW, and global routing leaves 2 and 15
+tracks above the adjusted capacity before detailed routing, both over the
+own targets of release 3.0 (``tb/pending``). No 150 MHz layout carries
+ECO 2 or ECO 3.
+
+.. image:: layout-base-eco3.png
+   :width: 480
+   :alt: routed base ECO 3 revision with its spare cells marked, run 031
+
+The picture shows the base ECO 3 revision of run 031 with its 1,335 spare
+cells marked.
+
 Release 3.1
 -----------
 
@@ -86,7 +125,7 @@ constraints for the changed crossing.
 Both pass sign-off with ``--record`` (run 030d for base ECO 2, 030e for
 final ECO 2) and with ``--release`` (runs 030j and 030k, 31 checks each,
 the record check passing), and the own layout, simulation and view checks. Their figures are in
-the README's table, beside those of release 3.0. The workload run draws
+the README's table, beside those of release 3.2. The workload run draws
 30.6 and 40.4 mW, and global routing leaves 33 and 10 tracks above the
 adjusted capacity before detailed routing, both over the own targets of
 release 3.0 (``tb/pending``). No 150 MHz layout carries ECO 2.
@@ -106,9 +145,10 @@ ECO 1 RTL, ``ID``, bench and patches unchanged and are synthesized, placed
 and routed anew for less power, in the outline, pins, pin order and
 keep-out of release 1.2, with islands of spare cells planned as in the
 150 MHz grade (*Elgafar-CRE implementation plan*, section Low-power
-revisions). Their figures are in the README's table, beside those of
-release 3.1, and the comparison with release 1.2 by power group, timing, tree, overflow, drop, decap and
-cells is in run 028.
+revisions). Their figures are in the table below (runs 028b and 028c, the
+rows of ECO 2 showing what they lack), and the comparison with release 1.2
+by power group, timing, tree, overflow, drop, decap and cells is in run
+028.
 
 Both pass sign-off with ``--record`` (run 028b for base-lp, 028c for
 final-lp) and the own layout, simulation and view checks. With
@@ -130,6 +170,94 @@ and 876 on the 1.0 layouts that release 1.2 keeps.
 
 The picture shows the base-lp revision of run 028 with its 1,170 spare
 cells marked.
+
+.. list-table::
+   :header-rows: 1
+
+   * - target
+     - specification
+     - base-lp
+     - final-lp
+   * - core clock, setup at slow with 5% OCV, func and scan_capture
+     - 7.5 ns (133 MHz) with 0.225 ns uncertainty
+     - +0.200 ns
+     - +0.548 ns
+   * - scan shift, setup at slow
+     - 40 ns
+     - +2.71 ns
+     - +2.78 ns
+   * - hold at fast, every mode
+     - 0 ns or more
+     - +0.069 ns
+     - +0.074 ns
+   * - checkpoint / restore / verify
+     - at most 272 cycles each
+     - 261 / 263 / none
+     - 261 / 263 / 264
+   * - upset to first restore word, replay gap
+     - at most 8, 0 cycles
+     - 8, 0
+     - 8, 0
+   * - logger throughput, sustained workload
+     - at least 250 samples per 1000 cycles
+     - 280
+     - 259
+   * - ``late_rollback_lost_samples``, ``injections_after_cancel``
+     - 0, 0
+     - 0, 0
+     - 0, 0
+   * - overflow by the sample at the upset edge (``test=log +then=overflow``)
+     - the rollback fails from beat 0 with ``fail_marked``
+     - not met: restores with no error (ECO 1 RTL)
+     - not met (ECO 1 RTL)
+   * - ring write as ``rst_n`` falls (``make ring-enable``, ``test=reset +then=resetframes``)
+     - taken whole or not at all, as its response says
+     - not met: registers partly written (ECO 1 RTL)
+     - not met (ECO 1 RTL)
+   * - status after a ring reset (``test=ringreset +then=statusreset``)
+     - 0 until a snapshot taken after the release, then at most 16 ``ring_clk`` periods old
+     - not met: the snapshot from before the reset (ECO 1 RTL)
+     - not met (ECO 1 RTL)
+   * - coverage of lines and branches
+     - at least 90%
+     - 100% and 98.9%
+     - 100% and 98.9%
+   * - mutants caught, all and control
+     - at least 85% and 70%
+     - 93.3% (28 of 30) and 85% (17 of 20)
+     - 86.7% (26 of 30) and 85% (17 of 20)
+   * - die area, pins, pin order, keep-out
+     - 2,116,300 to 2,116,400 um2, the rest equal to the base
+     - equal to release 1.2
+     - equal to release 1.2
+   * - utilization without spares (floorplan check)
+     - 47% at base freeze, about 51% for the final drop, 40 to 51% for a layout anew
+     - 46.5%
+     - 47.1%
+   * - routing, DRC, LVS
+     - clean
+     - 0, 0, LVS and antennas pass
+     - 0, 0, LVS and antennas pass
+   * - static IR drop
+     - 2% per rail
+     - 0.171% (2.1 mV)
+     - 0.138% (1.7 mV)
+   * - power, workload run at 133 MHz
+     - no more than release 1.2 (33.0 and 43.5 mW); own target of release 3.0, 10% below it
+     - 30.8 mW (own target 29.7, not met)
+     - 40.3 mW (own target 39.1, not met)
+   * - spare islands, spare cells
+     - an island within 150 um of every logic cell (120 um in the dense units)
+     - 78, 1,170
+     - 83, 1,245
+   * - register skew of ``clk`` at slow (own clock check)
+     - at most 0.3 ns
+     - 0.193 ns
+     - 0.220 ns
+   * - global-route overflow before detailed routing (own target)
+     - 0 tracks
+     - 4 (not met)
+     - 6 (not met)
 
 Release 2.1
 -----------
@@ -689,6 +817,11 @@ configurations and scripts keep their settings, and the record check of
 each sign-off holds them to the figures in ``runs/signoff.csv``. Run 021
 passed the record check on them, run 024 rebuilt them, and run 026 rebuilt
 them from a clean checkout of release 2.1.
+
+The low-power, ECO 2 and ECO 3 revisions are laid out anew by ``make gds``
+with their ``REV``. The ECO on the routed database repairs setup only where
+a revision sets ``ECO_SETUP_MARGIN`` (the ECO 3 revisions); run 031 built
+base ECO 2 again on those scripts and got the DEF of run 030 bit for bit.
 
 The current checkout builds the grade of release 2.1. To rebuild release
 2.0's grade layouts, you check out commit ``5d8f655`` and run ``make gds

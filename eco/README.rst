@@ -157,3 +157,29 @@ crossings (``signoff/elgafar_cre_eco2.common.toml``) and modes.
    * - ``tests/ring_enable/``
      - the four-state check of a ring write under an unknown core reset, on the synthesized netlist (``make ring-enable``, and ``make ring-enable-fault`` on the ECO 1 netlist of base-lp, where it must fail)
 
+
+ECO 3 (release 3.2)
+-------------------
+
+The ECO 3 revisions repair the reload after a core reset (interface
+document, section Revisions). ``base-eco3.patch`` applies to the base ECO 2
+sources, and ``final-eco3.patch`` to the final ECO 2 sources.
+``make gds REV=base-eco3`` and ``REV=final-eco3`` synthesize, place and
+route them anew with the settings and constraints of the ECO 2 revisions,
+and their ECO on the routed database also repairs setup
+(``flow/eco_setup_find.tcl``). ``base-eco3.json`` and ``final-eco3.json``
+are their design descriptions for ``signoff/elgafar_cre_base_eco3.toml``
+and ``signoff/elgafar_cre_final_eco3.toml``, which include the ECO 2
+crossings and modes unchanged.
+
+.. list-table::
+   :header-rows: 1
+
+   * - files
+     - change
+   * - ``rtl/cre_ring_cdc.v``
+     - a ``ring_clk`` flop behind the core-ready synchronizer shows the fall of core-ready, and at that edge an open control request is withdrawn, so that the image the core reloads is taken once no frame can be answered
+   * - ``rtl/cre_ring.v``, ``rtl/elgafar_cre.v``
+     - the commands waiting in the ring and those of the image taken at that edge are dropped; ``ID`` ``0x4352_0301`` (base) or ``0x4352_0302`` (final), wiring
+   * - ``tb/``
+     - the ``reloadimage`` and ``reloadcommand`` runs (``tb/eco3_runs.svh``), chained after ``reset`` and ``errors``; the monitor's ECO 3 rule for ``acc_cap_ready`` after a core reset; ``+revision`` for the ECO 3 ``ID`` (the default); the runs table
