@@ -126,3 +126,9 @@ run,commit,stage,wns_ns,tns_ns,hold_ns,overflow,drc,area_um2,utilization_pct,cel
 030j-base-eco2-release,55973af,signoff,0.242,0.00,0.038,33,0,498278,46.5,27920,"base-eco2 with --release (-j 6, beside 030k): SIGNOFF PASS, 31 passed, record 22 of 22, mutants 93.3% and 85%"
 030k-final-eco2-release,55973af,signoff,0.046,0.00,0.073,10,0,508812,47.4,28622,"final-eco2 with --release (-j 6, beside 030j): SIGNOFF PASS, 31 passed, record 23 of 23, mutants 86.7% and 85% (mutant 18 proved)"
 030l-ci,b4199a7,ci,,,,,,,,,"CI on a clean clone alone: passed in 640 s"
+031a-base-eco3-routed,af8086a,signoff,-0.286,-2.47,0.045,2,0,,,28482,"base-eco3 as routed, before the setup repair: sign-off --only slack,electrical setup -0.286 ns on 11 restore decoder endpoints (flow's own figure +0.13 ns); final-eco3 as routed +0.047 ns; overflow before detailed routing 2 and 15 tracks, no routing violation"
+031b-setup-eco,af8086a,signoff,0.117,0.00,0.044,2,0,,,28482,"ECO on the routed database with setup repair: upsizing only gave +0.017 (base) and +0.235 ns (final); with buffers on slow stages that have no larger size +0.117 and +0.361 ns; base-eco2 built again on the same scripts gave run 030's DEF bit for bit"
+031c-base-eco3,af8086a,signoff,0.117,0.00,0.044,2,0,499998,46.4,28482,"base-eco3 SIGNOFF PASS with --record, 30 passed, power 30.63 mW, IR 0.136%, register skew 0.201 ns, mutants 93.3% and 85%"
+031d-final-eco3,af8086a,signoff,0.361,0.00,0.040,15,0,508752,47.4,28519,"final-eco3 SIGNOFF PASS with --record, 30 passed, power 40.49 mW, IR 0.166%, register skew 0.198 ns, mutants 86.7% and 80% (mutant 18 proved, 109 survives)"
+031f-base-eco3-release,af8086a,signoff,0.117,0.00,0.044,2,0,499998,46.4,28482,"base-eco3 with --release (-j 6, beside 031g): SIGNOFF PASS, 31 passed, record 23 of 23"
+031g-final-eco3-release,af8086a,signoff,0.361,0.00,0.040,15,0,508752,47.4,28519,"final-eco3 with --release (-j 6, beside 031f): SIGNOFF PASS, 31 passed, record 24 of 24, mutant 18 proved"

@@ -77,6 +77,27 @@ elgafar_cre-base-eco2,setup_slack_ns,0.242457
 elgafar_cre-base-eco2,synth_cells,18625
 elgafar_cre-base-eco2,timed_endpoints,29353
 elgafar_cre-base-eco2,wire_length_um,2.37498e+06
+elgafar_cre-base-eco3,bench_capture_cycles,261
+elgafar_cre-base-eco3,bench_injections_after_cancel,0
+elgafar_cre-base-eco3,bench_late_rollback_lost_samples,0
+elgafar_cre-base-eco3,bench_log_samples_per_kcycle,280
+elgafar_cre-base-eco3,bench_reload_ready_cycles,8
+elgafar_cre-base-eco3,bench_replay_gap_cycles,0
+elgafar_cre-base-eco3,bench_restore_cycles,263
+elgafar_cre-base-eco3,bench_upset_to_restore_cycles,8
+elgafar_cre-base-eco3,cell_area_um2,499998
+elgafar_cre-base-eco3,core_area_um2,2.05352e+06
+elgafar_cre-base-eco3,die_area_um2,2.11639e+06
+elgafar_cre-base-eco3,excepted_endpoints,5990
+elgafar_cre-base-eco3,exceptions,18
+elgafar_cre-base-eco3,hold_slack_ns,0.043974
+elgafar_cre-base-eco3,max_delays_ns,7.5
+elgafar_cre-base-eco3,period_ns,7.5
+elgafar_cre-base-eco3,power_mw,30.6256
+elgafar_cre-base-eco3,setup_slack_ns,0.117207
+elgafar_cre-base-eco3,synth_cells,18647
+elgafar_cre-base-eco3,timed_endpoints,29362
+elgafar_cre-base-eco3,wire_length_um,2.47344e+06
 elgafar_cre-base-lp,bench_capture_cycles,261
 elgafar_cre-base-lp,bench_injections_after_cancel,0
 elgafar_cre-base-lp,bench_late_rollback_lost_samples,0
@@ -199,6 +220,28 @@ elgafar_cre-final-eco2,setup_slack_ns,0.045788
 elgafar_cre-final-eco2,synth_cells,18922
 elgafar_cre-final-eco2,timed_endpoints,29779
 elgafar_cre-final-eco2,wire_length_um,2.42236e+06
+elgafar_cre-final-eco3,bench_capture_cycles,261
+elgafar_cre-final-eco3,bench_injections_after_cancel,0
+elgafar_cre-final-eco3,bench_late_rollback_lost_samples,0
+elgafar_cre-final-eco3,bench_log_samples_per_kcycle,259
+elgafar_cre-final-eco3,bench_reload_ready_cycles,8
+elgafar_cre-final-eco3,bench_replay_gap_cycles,0
+elgafar_cre-final-eco3,bench_restore_cycles,263
+elgafar_cre-final-eco3,bench_upset_to_restore_cycles,8
+elgafar_cre-final-eco3,bench_verify_cycles,264
+elgafar_cre-final-eco3,cell_area_um2,508752
+elgafar_cre-final-eco3,core_area_um2,2.05352e+06
+elgafar_cre-final-eco3,die_area_um2,2.11639e+06
+elgafar_cre-final-eco3,excepted_endpoints,6190
+elgafar_cre-final-eco3,exceptions,18
+elgafar_cre-final-eco3,hold_slack_ns,0.039962
+elgafar_cre-final-eco3,max_delays_ns,7.5
+elgafar_cre-final-eco3,period_ns,7.5
+elgafar_cre-final-eco3,power_mw,40.4863
+elgafar_cre-final-eco3,setup_slack_ns,0.361419
+elgafar_cre-final-eco3,synth_cells,18881
+elgafar_cre-final-eco3,timed_endpoints,29788
+elgafar_cre-final-eco3,wire_length_um,2.42796e+06
 elgafar_cre-final-lp,bench_capture_cycles,261
 elgafar_cre-final-lp,bench_injections_after_cancel,0
 elgafar_cre-final-lp,bench_late_rollback_lost_samples,0
