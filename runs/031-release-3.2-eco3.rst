@@ -225,10 +225,9 @@ between the edge before the fall and the write, both included. On the
 ECO 2 RTL ``acc_cap_ready`` rose as late as 41 and 42 edges (7.6 and 7.9
 ``ring_clk`` periods) after the release in the cases that enable capture,
 against 8 edges on the ECO 3 RTL, where the first frame after the release
-was answered at ring edge 12 to 14. The bench author also ran both runs on
-the ECO 3 RTL at seeds 1, 2, 8, 13, 21, 30 and 37 and ``clk`` periods of
-6.667 to 13.3 ns, where they pass (*Top-level testbench*, section ECO 3
-runs).
+was answered at ring edge 12 to 14. Both runs were also run on the ECO 3
+RTL at seeds 1, 2, 8, 13, 21, 30 and 37 and ``clk`` periods of 6.667 to
+13.3 ns, and pass there (*Top-level testbench*, section ECO 3 runs).
 
 031f and 031g: sign-off with --release
 --------------------------------------
@@ -249,7 +248,9 @@ committed (16 of 16 items).
 031h: CI
 --------
 
-@CI@
+``.ci/run`` with an empty ``HOME`` on a clean clone of commit ``af8086a``
+passed in 626 s, with a two-core bench build beside it. It now also runs
+the lock, design and bench of both ECO 3 revisions.
 
 Not done
 --------

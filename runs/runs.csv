@@ -132,3 +132,5 @@ run,commit,stage,wns_ns,tns_ns,hold_ns,overflow,drc,area_um2,utilization_pct,cel
 031d-final-eco3,af8086a,signoff,0.361,0.00,0.040,15,0,508752,47.4,28519,"final-eco3 SIGNOFF PASS with --record, 30 passed, power 40.49 mW, IR 0.166%, register skew 0.198 ns, mutants 86.7% and 80% (mutant 18 proved, 109 survives)"
 031f-base-eco3-release,af8086a,signoff,0.117,0.00,0.044,2,0,499998,46.4,28482,"base-eco3 with --release (-j 6, beside 031g): SIGNOFF PASS, 31 passed, record 23 of 23"
 031g-final-eco3-release,af8086a,signoff,0.361,0.00,0.040,15,0,508752,47.4,28519,"final-eco3 with --release (-j 6, beside 031f): SIGNOFF PASS, 31 passed, record 24 of 24, mutant 18 proved"
+031e-eco2-faults,af8086a,bench,,,,,,,,,"ECO 3 runs on the ECO 2 RTL with +any_id: reloadimage fails 12 of 36 cases (CONTROL 3 to 2), reloadcommand fails every arm and clear case and one or two abort cases, on base and final; both pass on the ECO 3 RTL"
+031h-ci,af8086a,ci,,,,,,,,,"CI on a clean clone: passed in 626 s"
